@@ -1,0 +1,59 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+.PHONY: all ci ci-stripe synth-stripe floorplan-stripe place-stripe finish-stripe floorplan-check \
+  early-stripe bench-stripe image-stripe abstract-stripe clean-stripe
+all: place-stripe
+
+# stripe partition
+STRIPE_WORK = build/tex_stripe
+STRIPE_CORES ?= 8
+STRIPE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/stripe/config.mk \
+  WORK_HOME=$(STRIPE_WORK) \
+  NUM_CORES=$(STRIPE_CORES)
+STRIPE_RESULTS = $(STRIPE_WORK)/results/ihp-sg13g2/tex_stripe/base
+
+synth-stripe:
+	$(STRIPE_ORFS) synth
+
+floorplan-stripe: synth-stripe
+	$(STRIPE_ORFS) floorplan
+
+place-stripe: floorplan-stripe
+	$(STRIPE_ORFS) place
+
+finish-stripe: place-stripe
+	$(STRIPE_ORFS) finish
+
+floorplan-check: place-stripe
+	$(STRIPE_ORFS) RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan run
+
+early-stripe: place-stripe
+	signoff run signoff/tex_stripe.toml --early $(STRIPE_RESULTS)/3_place.odb
+
+bench-stripe:
+	signoff run signoff/tex_stripe.toml --only lock,design,bench
+
+image-stripe: place-stripe
+	$(STRIPE_ORFS) RUN_SCRIPT=scripts/save_layout_image.tcl RUN_LOG_NAME_STEM=save_layout_image run
+
+# Timing views for the top, one corner a session: with several corners loaded, the fast view
+# takes the slow clock-to-output. STRIPE_ABSTRACT_SOURCE=3_place gives early views from placement.
+STRIPE_ABSTRACT_SOURCE ?= 6_final
+abstract-stripe: $(if $(filter 6_final,$(STRIPE_ABSTRACT_SOURCE)),finish-stripe,place-stripe)
+	for corner in slow fast typ; do \
+	  $(STRIPE_ORFS) ABSTRACT_SOURCE=$(STRIPE_ABSTRACT_SOURCE) CORNERS=$$corner do-generate_abstract || exit 1; \
+	done
+	cp $(STRIPE_RESULTS)/tex_stripe.lef $(STRIPE_RESULTS)/tex_stripe_slow.lib $(STRIPE_RESULTS)/tex_stripe_typ.lib \
+	  $(STRIPE_RESULTS)/tex_stripe_fast.lib $(STRIPE_WORK)/
+	if [ -f $(STRIPE_RESULTS)/6_final.gds ]; then cp $(STRIPE_RESULTS)/6_final.gds $(STRIPE_WORK)/tex_stripe.gds; fi
+
+ci-stripe: bench-stripe floorplan-check early-stripe
+
+clean-stripe:
+	rm -rf $(STRIPE_WORK)
+
+ci: ci-stripe
+
+-include flow/top.mk

@@ -1,0 +1,67 @@
+export DESIGN_NAME = tex_stripe
+export DESIGN_NICKNAME = tex_stripe
+export PLATFORM = ihp-sg13g2
+
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+STRIPE_SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+
+# synthesis
+export VERILOG_FILES ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/tex_stripe.json"))["files"]))')
+export STRIPE_SDC = constraints/tex_stripe/flow.sdc
+export SDC_FILE = $(STRIPE_SDC)
+export SYNTH_HDL_FRONTEND = slang
+# Flat synthesis lets the beat multiplexer of the well accumulator merge into the edge bank's
+# adders: 8% fewer cells and 0.48 ns more slack after placement than with the modules kept.
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7407
+
+# SRAM views, typical for synthesis and slow and fast for timing
+export ADDITIONAL_LEFS = $(foreach m,$(STRIPE_SRAMS),$(SRAM_VIEWS)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(STRIPE_SRAMS),$(SRAM_VIEWS)/gds/$(m).gds)
+export ADDITIONAL_LIBS = $(foreach m,$(STRIPE_SRAMS),$(SRAM_VIEWS)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(STRIPE_SRAMS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(STRIPE_SRAMS),$(SRAM_VIEWS)/lib/$(m)_fast_1p32V_m55C.lib)
+export CORNERS = slow fast
+
+# floorplan
+# The first flat synthesis of the whole RTL gave 288,400 um2 of cells without buffers, so the
+# core is (288,400 + 266,100) / 0.52 = 1,066,300 um2 at 1:1.3, rounded to 1,887 sites by 312 rows.
+export CORE_AREA = 10.08 11.34 915.84 1190.70
+export DIE_AREA = 0 0 925.92 1202.04
+export MAKE_TRACKS = flow/stripe/tracks.tcl
+export FASTROUTE_TCL = flow/stripe/fastroute.tcl
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = flow/stripe/floorplan.tcl
+export MACRO_PLACEMENT_TCL = flow/stripe/macros.tcl
+export POST_MACRO_PLACE_TCL = flow/stripe/pins.tcl
+export TAPCELL_TCL = flow/stripe/tapcell.tcl
+export PDN_TCL = flow/stripe/pdn.tcl
+export POST_PDN_TCL = flow/stripe/pdn_check.tcl
+export MACRO_PLACE_HALO = $(STRIPE_HALO_UM) $(STRIPE_HALO_UM)
+export STRIPE_HALO_UM = 10
+export STRIPE_SOUTH_UM = 130
+export STRIPE_BAND_UM = 460
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = flow/stripe/global_place.tcl
+
+# clock tree
+# Liberty's fanout limit of 8 binds the tree's leaves and root too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.03
+
+# The flow's make knows the sources and its own scripts; these add this partition's settings and
+# hooks, so that a stage is redone when they change.
+STRIPE_STAGES = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+$(STRIPE_STAGES)/1_1_yosys_canonicalize.rtlil: flow/stripe/config.mk designs/tex_stripe.json
+$(STRIPE_STAGES)/2_1_floorplan.odb: flow/stripe/floorplan.tcl flow/stripe/tracks.tcl flow/stripe/fastroute.tcl \
+  constraints/tex_stripe/ports.sdc
+$(STRIPE_STAGES)/2_2_floorplan_macro.odb: flow/stripe/pins.tcl
+$(STRIPE_STAGES)/2_4_floorplan_pdn.odb: flow/stripe/pdn_check.tcl
+$(STRIPE_STAGES)/3_3_place_gp.odb: flow/stripe/global_place.tcl

@@ -1,0 +1,5 @@
+# slack at the slow corner, with parasitics estimated from placement
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout capacitance slew} \
+  -format full_clock_expanded > $::env(REPORTS_DIR)/3_3_place_gp_paths.rpt

@@ -1,0 +1,53 @@
+include = "signoff/tex_stripe.limits.toml"
+design = "designs/tex_stripe.json"
+
+[vars]
+results = "build/tex_stripe/results/ihp-sg13g2/tex_stripe/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tex_stripe/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tex_stripe/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/tex_stripe/mbist.sdc"]
+
+[timing]
+max_fanout = 8
+
+# Every port is registered next to its pin, so the partition keeps 40% of the period
+# for its side of a port path and leaves 60% to the top.
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces every flip-flop by a mux-D scan flip-flop and stitches four chains after synthesis"
+
+[power]
+mode = "func"
+workload = "test=workload"
