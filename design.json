@@ -55,6 +55,7 @@
       "+test=reset_ahb",
       "+test=reset_min",
       "+test=bist",
+      "+test=bist_fault +sram_fault",
       "+test=jtag",
       "+test=vectors",
       "+test=edges"

@@ -6,7 +6,7 @@ module tex_top_tb;
   localparam int WELLS = 128;
   localparam int COLUMNS = 1024;
   localparam int BEATS_PER_PAIR = 512;
-  localparam int MAX_ROWS = 34;
+  localparam int MAX_ROWS = 136;
   localparam int MAX_CASE_BEATS = 16 * BEATS_PER_PAIR;
 
   // register map
@@ -27,6 +27,10 @@ module tex_top_tb;
   localparam logic [3:0] IR_MBIST_START = 4'b0010;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b0011;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  // BIST duration from the fall of RUN to done, and the tolerance allowed around it
+  localparam int BIST_CYCLES = 2577;
+  localparam int BIST_SLACK = 10;
 
   // reset lengths
   localparam real RESET_MIN_NS = 100.0;
@@ -145,8 +149,9 @@ module tex_top_tb;
     .scan_out  (scan_out)
   );
 
-  // the only slave on its bus
-  assign hready = hreadyout;
+  // hready is this block's hreadyout, except in another slave's data phase
+  bit foreign_ready = 1'b1;
+  assign hready = hreadyout & foreign_ready;
 
   assign scan_en = 1'b0;
   assign scan_mode = 1'b0;
@@ -282,6 +287,8 @@ module tex_top_tb;
   int          last_trace_tag = 0;
   logic [127:0] fcb_history [3];
   bit          pix_ready_seen;
+  bit          pix_ready_before = 1'b0;
+  longint      pix_ready_fall_cycle = -1;
   bit          trc_valid_seen;
   logic [63:0] trc_data_seen;
   logic [127:0] fcb_out_seen;
@@ -312,6 +319,10 @@ module tex_top_tb;
     rst_n_seen = rst_n;
     @(negedge clk);
     cycle = cycle + 1;
+    if (pix_ready_before && !pix_ready_seen) begin
+      pix_ready_fall_cycle = cycle;
+    end
+    pix_ready_before = pix_ready_seen;
 
     // a beat was taken at the edge just passed
     if (pix_valid && pix_ready_seen && rst_n_seen) begin
@@ -622,6 +633,8 @@ module tex_top_tb;
 
   // AHB-Lite master: a pipelined sequence of up to eight transfers
   bit          transfer_write [8];
+  bit          transfer_foreign [8];
+  int          transfer_foreign_waits [8];
   logic [15:0] transfer_address [8];
   logic [31:0] transfer_wdata [8];
   logic [2:0]  transfer_size [8];
@@ -669,7 +682,7 @@ module tex_top_tb;
   endtask
 
   task automatic ahb_drive(input int index);
-    hsel = 1'b1;
+    hsel = !transfer_foreign[index];
     htrans = transfer_kind[index];
     haddr = transfer_address[index];
     hwrite = transfer_write[index];
@@ -723,7 +736,10 @@ module tex_top_tb;
     int waits;
     int falls;
     bit ready_seen;
+    bit own_ready_seen;
     bit response_seen;
+    bit foreign;
+    int foreign_left;
     bit previous_ready;
     bit previous_response;
     logic [31:0] rdata_seen;
@@ -746,18 +762,31 @@ module tex_top_tb;
     waits = 0;
     previous_ready = 1'b1;
     previous_response = 1'b0;
+    foreign_left = 0;
     while (finished < count) begin
       @(hclk_sample);
-      ready_seen = hreadyout;
+      ready_seen = hready;
+      own_ready_seen = hreadyout;
       response_seen = hresp;
       rdata_seen = hrdata;
       @(negedge hclk);
       if (hresetn_falls != falls || !hresetn) begin
         ahb_idle();
+        foreign_ready = 1'b1;
         return;
       end
+      foreign = in_data >= 0 && transfer_foreign[in_data];
+
+      // in another slave's data phase this block has no transfer: ready, OKAY
+      if (foreign && (own_ready_seen !== 1'b1 || response_seen !== 1'b0)) begin
+        fail($sformatf("hreadyout %b hresp %b in another slave's data phase, with the address phase at %h waiting",
+                       own_ready_seen, response_seen, on_bus >= 0 ? transfer_address[on_bus] : 16'hFFFF));
+      end
       if (ready_seen) begin
-        if (in_data >= 0) begin
+        if (foreign) begin
+          transfer_result[in_data] = RESPONSE_OKAY;
+          finished = finished + 1;
+        end else if (in_data >= 0) begin
           transfer_result[in_data] = response_seen ? RESPONSE_ERROR : RESPONSE_OKAY;
           transfer_rdata[in_data] = rdata_seen;
           if (response_seen && !(previous_response && !previous_ready)) begin
@@ -778,7 +807,13 @@ module tex_top_tb;
           on_bus = -1;
         end
         waits = 0;
+        foreign_left = in_data >= 0 && transfer_foreign[in_data] ? transfer_foreign_waits[in_data] : 0;
+        foreign_ready = foreign_left == 0;
       end else begin
+        if (foreign_left > 0) begin
+          foreign_left = foreign_left - 1;
+        end
+        foreign_ready = foreign_left == 0;
         if (in_data < 0) begin
           if (waits == 0) begin
             fail($sformatf("hreadyout low with no transfer in its data phase, so the address phase at %h is not taken",
@@ -800,11 +835,19 @@ module tex_top_tb;
   endtask
 
   task automatic ahb_set(input int index, input bit write, input logic [15:0] address, input logic [31:0] data);
+    transfer_foreign[index] = 1'b0;
     transfer_write[index] = write;
     transfer_address[index] = address;
     transfer_wdata[index] = data;
     transfer_size[index] = 3'd2;
     transfer_kind[index] = 2'b10;
+  endtask
+
+  // a transfer to another slave on the bus, which holds hready low for the given wait states
+  task automatic ahb_set_foreign(input int index, input int waits);
+    ahb_set(index, 1'(random_below(2)), 16'(random32() & 32'hFFFC), random32());
+    transfer_foreign[index] = 1'b1;
+    transfer_foreign_waits[index] = waits;
   endtask
 
   task automatic ahb_write(input logic [15:0] address, input logic [31:0] data, output int result);
@@ -1508,7 +1551,13 @@ module tex_top_tb;
       queue_random_frame(PIXELS_RANDOM, 1'b1);
     end
     wait_traces(3000);
+
+    // a source that never pauses against a receiver taking every other trace keeps the intake queues full
     gap_percent = 0;
+    stall_percent = 50;
+    long_stall_per_mille = 0;
+    queue_random_frame(PIXELS_RANDOM, 1'b1);
+    wait_traces(3000);
     stall_pattern = STALL_NONE;
   endtask
 
@@ -1596,6 +1645,28 @@ module tex_top_tb;
     end
     coef_value[1][201] = 48'h1234_CAFE_F00D;
     coef_state[1][201] = WORD_KNOWN;
+
+    // another slave's wait states: an address phase waits for hready and is performed once
+    ahb_set(0, 1'b1, map_address(1, 90), 32'h0000_1357);
+    ahb_set_foreign(1, 3);
+    ahb_set(2, 1'b1, ADDRESS_COEF_HIGH, 32'h0000_2468);
+    ahb_set_foreign(3, 0);
+    ahb_set(4, 1'b0, map_address(1, 90), 32'h0);
+    ahb_set_foreign(5, 5);
+    ahb_set(6, 1'b0, ADDRESS_COEF_HIGH, 32'h0);
+    ahb_set_foreign(7, 1);
+    ahb_run(8);
+    for (int i = 0; i < 8; i++) begin
+      if (transfer_result[i] != RESPONSE_OKAY) begin
+        fail($sformatf("transfer %0d at %h next to another slave's: %s", i, transfer_address[i], response_text(transfer_result[i])));
+      end
+    end
+    if (transfer_rdata[4][15:0] !== 16'h1357 || transfer_rdata[6][15:0] !== 16'h2468) begin
+      fail($sformatf("reads next to another slave's transfers returned %h %h", transfer_rdata[4], transfer_rdata[6]));
+    end
+    map_value[1][90] = 16'h1357;
+    map_state[1][90] = WORD_KNOWN;
+    coef_high = 16'h2468;
 
     // a coefficient read between COEF_HIGH and the write that uses it loads COEF_HIGH
     write_okay(ADDRESS_COEF_HIGH, 32'h0000_7777);
@@ -1929,6 +2000,88 @@ module tex_top_tb;
     gap_percent = 0;
   endtask
 
+  // every memory has a stuck-at bit (+sram_fault): BIST reports all 18, and RUN works again afterwards
+  task automatic run_bist_fault();
+    logic [31:0] data;
+    logic [19:0] status;
+    int result;
+    longint run_fall;
+    longint started;
+    bit done_seen;
+    start_up(200.0);
+    start_run();
+    clk_cycles(20);
+    if (pix_ready !== 1'b1) begin
+      fail("pix_ready low with RUN set and no traffic");
+    end
+    pix_ready_fall_cycle = -1;
+    bist_request(1'b1);
+    for (int i = 0; i < 400 && pix_ready_fall_cycle < 0; i++) begin
+      clk_cycles(1);
+    end
+    if (pix_ready_fall_cycle < 0) begin
+      fail("pix_ready did not fall after the BIST start");
+      return;
+    end
+    quiet_check = 1'b1;
+    run_on = 1'b0;
+    run_fall = pix_ready_fall_cycle - 2;
+    write_error(ADDRESS_CONTROL, 32'h1, 3'd2);
+
+    // STATUS polled back to back around the stated duration: done must rise inside the window
+    while (cycle < run_fall + BIST_CYCLES - 120) begin
+      clk_cycles(1);
+    end
+    done_seen = 1'b0;
+    while (!done_seen && cycle < run_fall + BIST_CYCLES + 400) begin
+      started = cycle;
+      ahb_read(ADDRESS_STATUS, data, result);
+      if (result != RESPONSE_OKAY) begin
+        fail($sformatf("STATUS read during BIST: %s", response_text(result)));
+      end else if (data[2]) begin
+        done_seen = 1'b1;
+        if (cycle < run_fall + BIST_CYCLES - BIST_SLACK) begin
+          fail($sformatf("BIST done seen %0d cycles after RUN fell, expected about %0d", cycle - run_fall, BIST_CYCLES));
+        end
+        if (data !== 32'hC) begin
+          fail($sformatf("STATUS %h at done, expected 0000000c", data));
+        end
+        $display("BIST done between %0d and %0d cycles after RUN fell", started - run_fall, cycle - run_fall);
+      end else begin
+        if (started > run_fall + BIST_CYCLES + BIST_SLACK) begin
+          fail($sformatf("BIST not done %0d cycles after RUN fell, expected about %0d", started - run_fall, BIST_CYCLES));
+        end
+        if (data[1:0] !== 2'b10) begin
+          fail($sformatf("STATUS %h while BIST runs", data));
+        end
+      end
+    end
+    if (!done_seen) begin
+      fail("BIST never finished");
+    end
+
+    // the report and the live flags both name every memory
+    bist_status(status);
+    if (status !== {18'h3FFFF, 2'b10}) begin
+      fail($sformatf("MBIST_STATUS %h, expected every fail flag with done", status));
+    end
+    read_expect(ADDRESS_BIST_FAIL, 32'h3FFFF, 32'hFFFF_FFFF);
+    bist_request(1'b0);
+
+    // the flags stay, and the block runs again once reloaded
+    forget_memories();
+    prepare(3, 10);
+    start_run();
+    read_expect(ADDRESS_STATUS, 32'hD, 32'hFFFF_FFFF);
+    read_expect(ADDRESS_BIST_FAIL, 32'h3FFFF, 32'hFFFF_FFFF);
+    queue_random_frame(PIXELS_RANDOM, 1'b0);
+    wait_traces(3000);
+    bist_status(status);
+    if (status !== {18'h3FFFF, 2'b10}) begin
+      fail($sformatf("MBIST_STATUS %h after RUN, expected the report unchanged", status));
+    end
+  endtask
+
   task automatic run_jtag();
     logic [3:0] captured;
     logic [63:0] out;
@@ -2084,15 +2237,16 @@ module tex_top_tb;
 
   task automatic run_edges();
     int rows;
-    rows = 33;
+    rows = 130;
     void'($value$plusargs("rows=%d", rows));
     start_up(200.0);
 
-    // own blocks 0 to 3 over the tile columns; neighbour fields name blocks 4 to 7, never the neighbour's own
+    // own blocks 0 to 3 over the tile columns; neighbour fields name blocks 4 to 7, never the neighbour's own.
+    // Tile rows 0, 2 and 4 get different own blocks, so that well rows 64 and 128 are told from row 0.
     for (int t = 0; t <= (rows - 1) / 32; t++) begin
       for (int s = 0; s < STRIPES; s++) begin
         for (int c = 0; c < 4; c++) begin
-          store_map(s, t * 4 + c, {1'b1, 5'(6 + (s + t) % 2), 5'(4 + (s + t) % 2), 5'((c + s + t) % 4)});
+          store_map(s, t * 4 + c, {1'b1, 5'(6 + (s + t + t / 2) % 2), 5'(4 + (s + t + t / 4) % 2), 5'((c + s + t + t / 4) % 4)});
         end
       end
     end
@@ -2188,6 +2342,14 @@ module tex_top_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "bist_fault") begin
+      run_bist_fault();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (test_name == "jtag") begin
       run_jtag();
       test_finished = 1'b1;
@@ -2257,8 +2419,8 @@ module tex_top_tb;
     end
     forget_memories();
 
-    if (!(test_name inside {"workload", "frames", "stalls", "config", "reset_clk", "reset_ahb", "reset_min", "bist", "jtag",
-                            "vectors", "edges"})) begin
+    if (!(test_name inside {"workload", "frames", "stalls", "config", "reset_clk", "reset_ahb", "reset_min", "bist",
+                            "bist_fault", "jtag", "vectors", "edges"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_finished = 1'b1;
     end

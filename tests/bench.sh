@@ -1,24 +1,25 @@
 #!/bin/sh
-# Builds the top-level bench on the RTL with the kit's SRAM models and runs the named tests.
-# usage: tests/bench.sh [-l LANES] [-s SEED] [test ...]
+# Builds the top-level bench on the RTL with the SRAM models in tb/models and runs the named tests.
+# usage: tests/bench.sh [-l LANES] [-s SEED] [-o FOLDER] [test ...]
 set -e
 cd "$(dirname "$0")/.."
 
 lanes=""
 seed=""
-while getopts "l:s:" option; do
+folder=""
+while getopts "l:s:o:" option; do
   case "$option" in
     l) lanes="$OPTARG" ;;
     s) seed="$OPTARG" ;;
+    o) folder="$OPTARG" ;;
     *) exit 2 ;;
   esac
 done
 shift $((OPTIND - 1))
-tests="${*:-workload frames stalls config reset_clk reset_ahb reset_min bist jtag vectors edges}"
+tests="${*:-workload frames stalls config reset_clk reset_ahb reset_min bist bist_fault jtag vectors edges}"
 
-work="build/bench/lanes${lanes:-default}"
+work="${folder:-build/bench}/lanes${lanes:-default}"
 mkdir -p "$work"
-sram="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 
 # the clock-gate cell for simulation: the enable latch is open while CLK is low
 cat > "$work/sg13g2_slgcp_1.v" <<'MODEL'
@@ -38,9 +39,7 @@ if [ -z "$NO_BUILD" ]; then
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $define \
   --top-module tex_top_tb -Mdir "$work/obj" -o tex_top_tb \
   rtl/tex_pkg.sv $(ls rtl/*.sv | grep -v tex_pkg.sv) \
-  "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v" \
-  "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$work/sg13g2_slgcp_1.v" \
+  tb/models/*.sv "$work/sg13g2_slgcp_1.v" \
   tb/tex_top_tb.sv > "$work/build.log" 2>&1 || { grep -m 20 "%Error" "$work/build.log"; echo "build failed"; exit 1; }
 echo "build: $(( $(date +%s) - start )) s"
 fi
@@ -48,6 +47,9 @@ fi
 status=0
 for test in $tests; do
   arguments="+test=$test"
+  if [ "$test" = bist_fault ]; then
+    arguments="$arguments +sram_fault"
+  fi
   if [ -n "$seed" ]; then
     arguments="$arguments +seed=$seed"
   fi
