@@ -8,7 +8,7 @@ below is a fault that such a case showed, with the fix now in Koyukuk-TEX
 Specification and the bench or flow run that covers it. Rows R9 and C1 to C3
 come from a second reading of the plan after the first fixes. Bench runs are
 named as in the testbench (workload, frames, stalls, config, reset_clk,
-reset_ahb, reset_min, bist, jtag, vectors, edges).
+reset_ahb, reset_min, bist, bist_fault, jtag, vectors, edges).
 
 .. list-table::
    :header-rows: 1
@@ -79,8 +79,8 @@ reset_ahb, reset_min, bist, jtag, vectors, edges).
        two cycles later and falls two cycles before release. Traffic in
        flight is lost and the memories are reloaded.
      - bist (start in mid-traffic, no trace during BIST, pass reported,
-       correct traces after reload). No bench run yet makes BIST find a
-       failing memory.
+       correct traces after reload), bist_fault (a stuck-at bit in every
+       SRAM model, all 18 fail flags reported)
    * - R7
      - Stripe 1 at the start of a pass: the lanes updated the west entry in
        six consecutive cycles and won each time, so the link's second beat
@@ -91,7 +91,8 @@ reset_ahb, reset_min, bist, jtag, vectors, edges).
        two-beat update, and a link beat waits at most two cycles in a
        two-entry queue: input register, two waits and the add make 4 cycles.
      - assertions in the edge bank (latency and queue overflow) in every
-       run, and the workload and stalls runs exercise the collision
+       run. In lockstep a link beat never meets a lane update on one entry,
+       so no bench run fills the queue; the collision is not exercised
    * - R8
      - SRAM input hold at the slow corner is up to 1.11 ns on data and 0.94
        ns on address against 0.29 ns of flip-flop clock to output, up to 0.9

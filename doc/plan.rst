@@ -574,7 +574,8 @@ partition clock pins are balanced to within 0.1 ns of each other, and the
 top's registers are balanced against the partitions' register leaves.
 
 Every SRAM's data is captured in a register at its pins with no logic before
-it, and every SRAM input needs much more hold than a flip-flop gives at the
+it. The register loads through a clock gate, so no enable multiplexer stands
+before its D pin. Every SRAM input needs much more hold than a flip-flop gives at the
 slow corner. The SRAM clock pins therefore hang on a branch taken early,
 close to the clock pin of the partition (or to the top's root for the trace
 FIFO), so that they receive the clock 0.2 to 0.3 ns before the mean register

@@ -1,5 +1,6 @@
 // Lane reads and configuration reads land in separate capture registers, so a configuration
-// access never overwrites data that the lanes have not used yet.
+// access never overwrites data that the lanes have not used yet. Each loads through a clock
+// gate, so nothing but the registers' D pins follows the macro's output.
 module tex_sram_1p_256x48 (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,12 +15,15 @@ module tex_sram_1p_256x48 (
   input  logic        bist_write,
   input  logic        bist_read,
   input  logic [7:0]  bist_addr,
-  input  logic        bist_data
+  input  logic        bist_data,
+  input  logic        test_enable
 );
 
   logic [47:0] dout;
   logic        lane_pending;
   logic        config_pending;
+  logic        lane_clk;
+  logic        config_clk;
 
   RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -52,18 +56,32 @@ module tex_sram_1p_256x48 (
   end
 
   // capture registers at the macro pins
-  always_ff @(posedge clk or negedge rst_n) begin
+  tex_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (lane_pending),
+    .test_enable (test_enable),
+    .gated_clk   (lane_clk)
+  );
+
+  tex_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_pending),
+    .test_enable (test_enable),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
-    end else if (lane_pending) begin
+    end else begin
       read_data <= dout;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       config_read_data <= '0;
-    end else if (config_pending) begin
+    end else begin
       config_read_data <= dout;
     end
   end

@@ -1,5 +1,6 @@
 // Port A reads and port B writes, so a read and a write of one address never meet in one cycle
-// only if the user keeps them apart: the macro has no conflict logic.
+// only if the user keeps them apart: the macro has no conflict logic. The capture register
+// loads through a clock gate, so nothing but its own D pin follows the macro's output.
 module tex_sram_2p_256x32 (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,11 +14,13 @@ module tex_sram_2p_256x32 (
   input  logic        bist_write,
   input  logic        bist_read,
   input  logic [7:0]  bist_addr,
-  input  logic        bist_data
+  input  logic        bist_data,
+  input  logic        test_enable
 );
 
   logic [31:0] dout;
   logic        read_pending;
+  logic        capture_clk;
 
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -65,10 +68,17 @@ module tex_sram_2p_256x32 (
   end
 
   // capture register at the macro pins
-  always_ff @(posedge clk or negedge rst_n) begin
+  tex_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
-    end else if (read_pending) begin
+    end else begin
       read_data <= dout;
     end
   end

@@ -194,7 +194,8 @@ module tex_stripe
     .bist_write    (memory_bist_write),
     .bist_read     (memory_bist_read),
     .bist_addr     (memory_bist_addr),
-    .bist_data     (memory_bist_data)
+    .bist_data     (memory_bist_data),
+    .test_enable   (scan_en)
   );
 
   tex_sram_1p_256x48 u_coef0 (
@@ -211,7 +212,8 @@ module tex_stripe
     .bist_write       (memory_bist_write),
     .bist_read        (memory_bist_read),
     .bist_addr        (memory_bist_addr),
-    .bist_data        (memory_bist_data)
+    .bist_data        (memory_bist_data),
+    .test_enable      (scan_en)
   );
 
   tex_sram_1p_256x48 u_coef1 (
@@ -228,7 +230,8 @@ module tex_stripe
     .bist_write       (memory_bist_write),
     .bist_read        (memory_bist_read),
     .bist_addr        (memory_bist_addr),
-    .bist_data        (memory_bist_data)
+    .bist_data        (memory_bist_data),
+    .test_enable      (scan_en)
   );
 
   tex_sram_1p_256x16 u_map (
@@ -245,7 +248,8 @@ module tex_stripe
     .bist_write       (memory_bist_write),
     .bist_read        (memory_bist_read),
     .bist_addr        (memory_bist_addr),
-    .bist_data        (memory_bist_data)
+    .bist_data        (memory_bist_data),
+    .test_enable      (scan_en)
   );
 
   tex_stripe_intake u_intake (

@@ -292,7 +292,8 @@ module tex_top (
     .bist_data_in    (bist_data),
     .bist_compare_in (bist_compare),
     .bist_clear_in   (bist_clear),
-    .bist_fail       (fifo_bist_fail)
+    .bist_fail       (fifo_bist_fail),
+    .scan_en         (scan_en)
   );
 
   // outer links of the end stripes

@@ -17,7 +17,8 @@ module tex_top_trace_fifo (
   input  logic        bist_data_in,
   input  logic        bist_compare_in,
   input  logic        bist_clear_in,
-  output logic [1:0]  bist_fail
+  output logic [1:0]  bist_fail,
+  input  logic        scan_en
 );
 
   localparam int PREFETCH = 4;
@@ -76,7 +77,8 @@ module tex_top_trace_fifo (
     .bist_write    (bist_write),
     .bist_read     (bist_read),
     .bist_addr     (bist_addr),
-    .bist_data     (bist_data)
+    .bist_data     (bist_data),
+    .test_enable   (scan_en)
   );
 
   tex_sram_2p_256x32 u_memory_high (
@@ -92,7 +94,8 @@ module tex_top_trace_fifo (
     .bist_write    (bist_write),
     .bist_read     (bist_read),
     .bist_addr     (bist_addr),
-    .bist_data     (bist_data)
+    .bist_data     (bist_data),
+    .test_enable   (scan_en)
   );
 
   // pointers; an entry is read at least two cycles after its write edge and written again
