@@ -39,8 +39,9 @@ image-stripe: place-stripe
 	$(STRIPE_ORFS) RUN_SCRIPT=scripts/save_layout_image.tcl RUN_LOG_NAME_STEM=save_layout_image run
 
 # Timing views for the top, one corner a session: with several corners loaded, the fast view
-# takes the slow clock-to-output. STRIPE_ABSTRACT_SOURCE=3_place gives early views from placement.
-STRIPE_ABSTRACT_SOURCE ?= 6_final
+# takes the slow clock-to-output. The partition is placed but not routed yet, so its views come
+# from placement; STRIPE_ABSTRACT_SOURCE=6_final takes them from the routed layout.
+STRIPE_ABSTRACT_SOURCE ?= 3_place
 abstract-stripe: $(if $(filter 6_final,$(STRIPE_ABSTRACT_SOURCE)),finish-stripe,place-stripe)
 	for corner in slow fast typ; do \
 	  $(STRIPE_ORFS) ABSTRACT_SOURCE=$(STRIPE_ABSTRACT_SOURCE) CORNERS=$$corner do-generate_abstract || exit 1; \
@@ -54,6 +55,8 @@ ci-stripe: bench-stripe floorplan-check early-stripe
 clean-stripe:
 	rm -rf $(STRIPE_WORK)
 
-ci: ci-stripe
+# landing checks, as .ci/run calls them
+ci:
+	bash scripts/ci.sh
 
 -include flow/top.mk

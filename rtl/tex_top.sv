@@ -44,6 +44,7 @@ module tex_top (
   logic hclk_rst_n;
   logic hclk_core_rst_n;
   logic tck_rst_n;
+  logic [3:0] stripe_rst_n;
 
   // AHB bridge
   logic        request;
@@ -307,6 +308,18 @@ module tex_top (
   assign chain[0] = scan_in[3:0];
   assign scan_out = {4'b0000, chain[4]};
 
+  // Each partition's reset is synchronized again beside it, so its release crosses the row as a
+  // single flop's reset and leaves a full cycle for the partition's own reset tree. The depth is
+  // equal for all four, which keeps them in lockstep.
+  for (genvar s = 0; s < 4; s++) begin : g_stripe_reset
+    tex_reset_sync u_reset (
+      .clk         (clk),
+      .async_rst_n (clk_rst_n),
+      .scan_mode   (scan_mode),
+      .rst_n       (stripe_rst_n[s])
+    );
+  end
+
   for (genvar s = 0; s < 4; s++) begin : g_config_stage
     tex_top_config_stage u_config_stage (
       .clk               (clk),
@@ -355,7 +368,7 @@ module tex_top (
   // stripes, west to east
   tex_stripe u_stripe_0 (
     .clk             (clk),
-    .rst_n           (clk_rst_n),
+    .rst_n           (stripe_rst_n[0]),
     .pix_data        (stripe_pix_data[0]),
     .pix_valid       (stripe_pix_valid[0]),
     .pix_credit      (stripe_pix_credit[0]),
@@ -403,7 +416,7 @@ module tex_top (
 
   tex_stripe u_stripe_1 (
     .clk             (clk),
-    .rst_n           (clk_rst_n),
+    .rst_n           (stripe_rst_n[1]),
     .pix_data        (stripe_pix_data[1]),
     .pix_valid       (stripe_pix_valid[1]),
     .pix_credit      (stripe_pix_credit[1]),
@@ -451,7 +464,7 @@ module tex_top (
 
   tex_stripe u_stripe_2 (
     .clk             (clk),
-    .rst_n           (clk_rst_n),
+    .rst_n           (stripe_rst_n[2]),
     .pix_data        (stripe_pix_data[2]),
     .pix_valid       (stripe_pix_valid[2]),
     .pix_credit      (stripe_pix_credit[2]),
@@ -499,7 +512,7 @@ module tex_top (
 
   tex_stripe u_stripe_3 (
     .clk             (clk),
-    .rst_n           (clk_rst_n),
+    .rst_n           (stripe_rst_n[3]),
     .pix_data        (stripe_pix_data[3]),
     .pix_valid       (stripe_pix_valid[3]),
     .pix_credit      (stripe_pix_credit[3]),

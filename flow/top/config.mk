@@ -1,0 +1,80 @@
+ifeq ($(TEX_ROOT),)
+  TEX_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+endif
+export TEX_ROOT
+TOP_FLOW = $(TEX_ROOT)/flow/top
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = tex_top
+export DESIGN_NICKNAME = tex_top
+
+# partition views, written by make abstract-stripe
+STRIPE_VIEWS ?= $(TEX_ROOT)/build/tex_stripe/results/ihp-sg13g2/tex_stripe/base
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+FIFO_SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# synthesis
+export VERILOG_FILES = $(addprefix $(TEX_ROOT)/rtl/, \
+  tex_pkg.sv \
+  tex_sync.sv \
+  tex_reset_sync.sv \
+  tex_clock_gate.sv \
+  tex_sram_2p_256x32.sv \
+  tex_top_resets.sv \
+  tex_top_pass_through.sv \
+  tex_top_ahb_bridge.sv \
+  tex_top_config_bus.sv \
+  tex_top_config_stage.sv \
+  tex_top_mbist.sv \
+  tex_top_jtag_tap.sv \
+  tex_top_pixel_distributor.sv \
+  tex_top_trace_merge.sv \
+  tex_top_trace_fifo.sv \
+  tex_top.sv)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = tex_stripe
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_keep.tcl
+export SDC_FILE = $(TEX_ROOT)/constraints/tex_top/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 7407
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# macros and corners
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(FIFO_SRAM).lef $(STRIPE_VIEWS)/tex_stripe.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(FIFO_SRAM).gds $(wildcard $(STRIPE_VIEWS)/6_final.gds)
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(FIFO_SRAM)_typ_1p20V_25C.lib $(STRIPE_VIEWS)/tex_stripe_typ.lib
+export LIB_FILES = $(PLATFORM_HOME)/$(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_LIBS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_HOME)/$(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/$(FIFO_SRAM)_slow_1p08V_125C.lib \
+  $(STRIPE_VIEWS)/tex_stripe_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_HOME)/$(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_DIR)/lib/$(FIFO_SRAM)_fast_1p32V_m55C.lib \
+  $(STRIPE_VIEWS)/tex_stripe_fast.lib
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_replace.tcl
+export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
+export MAKE_TRACKS = $(TOP_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/regions.tcl
+export TAPCELL_TCL = $(TOP_FLOW)/rows.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+
+# placement; the routability mode diverged here (GPL-0305, GPL-0307), since no signal can
+# cross a partition and every top-level net crowds into the strips and channels
+export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+
+# clock tree, repair and routing
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.03
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

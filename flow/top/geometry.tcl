@@ -1,0 +1,69 @@
+# West to east: the west column, then the four partitions with a channel after each one.
+# South to north: the south strip (a band under the SRAMs, the SRAMs, a band above them), the
+# partitions and the north strip. Sizes come from the abstracts; lengths are in microns.
+namespace eval floorplan {
+  set db [ord::get_db]
+  set site 0.48
+  set row 3.78
+
+  # the nearest multiple of pitch at or above value, to the nanometre
+  proc snap {value pitch} {
+    return [expr {round(ceil($value / $pitch - 1e-6) * $pitch * 1000) / 1000.0}]
+  }
+
+  set stripe_master [$db findMaster tex_stripe]
+  set sram_master [$db findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
+  set dbu [[$db getTech] getDbUnitsPerMicron]
+  set stripe_width [expr {double([$stripe_master getWidth]) / $dbu}]
+  set stripe_height [expr {double([$stripe_master getHeight]) / $dbu}]
+  set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
+  set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
+
+  # core margin holds the TopMetal1 and TopMetal2 ring; a multiple of both site and row
+  set margin 30.24
+
+  # channels east of stripes 0 to 3: the centre one carries the pass-through
+  set channels [list [snap 20.0 $site] [snap 39.6 $site] [snap 20.0 $site] [snap 20.0 $site]]
+
+  # south strip: logic under the SRAMs (their pins face down), the SRAMs, result pipelines above
+  set under_sram [snap 56.0 $row]
+  set above_sram 60.0
+  set south [snap [expr {$under_sram + $sram_height + $above_sram}] $row]
+
+  # north strip: pixel distributor, broadcast stages and the first pass-through stage
+  set north [snap 90.0 $row]
+
+  set core_height [expr {$south + [snap $stripe_height $row] + $north}]
+  set die_height [expr {$core_height + 2 * $margin}]
+
+  # the west column takes what is left of a 3:1 outline
+  set row_width [expr {4 * $stripe_width}]
+  foreach channel $channels {
+    set row_width [expr {round(($row_width + $channel) * 1000) / 1000.0}]
+  }
+  set die_width [snap [expr {3.0 * $die_height}] $site]
+  set column [expr {round(($die_width - 2 * $margin - $row_width) * 1000) / 1000.0}]
+
+  set core_x0 $margin
+  set core_y0 $margin
+  set core_x1 [expr {$die_width - $margin}]
+  set core_y1 [expr {$die_height - $margin}]
+
+  # partitions, west to east, and the centre channel between stripes 1 and 2
+  set stripe_y [expr {round(($core_y0 + $south) * 1000) / 1000.0}]
+  set stripe_x {}
+  set x [expr {$core_x0 + $column}]
+  for {set s 0} {$s < 4} {incr s} {
+    lappend stripe_x [expr {round($x * 1000) / 1000.0}]
+    set x [expr {$x + $stripe_width + [lindex $channels $s]}]
+  }
+  set centre_x0 [expr {[lindex $stripe_x 1] + $stripe_width}]
+  set centre_x1 [lindex $stripe_x 2]
+  set centre [expr {($centre_x0 + $centre_x1) / 2}]
+
+  # trace FIFO SRAMs on both sides of the centre channel, above the band that holds their logic
+  set sram_y [expr {$core_y0 + $under_sram}]
+  set sram_x [list [expr {round(floor(($centre_x0 - $sram_width) / $site) * $site * 1000) / 1000.0}] $centre_x1]
+
+  set north_y0 [expr {round(($stripe_y + [snap $stripe_height $row]) * 1000) / 1000.0}]
+}

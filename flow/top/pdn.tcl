@@ -1,0 +1,30 @@
+# supplies of cells, SRAMs and partitions
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid: the ring takes the six taps of each rail on its TopMetal2 sides. TopMetal1 straps
+# run up through the channels, strips and west column, TopMetal2 straps across everything.
+# The TopMetal1 pitch is short enough that every 20 um channel holds a strap of each rail.
+define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 12.0 -spacings 2.0 -core_offsets 3.0
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.5 -spacing 3.5 -pitch 12.0 -offset 2.0 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 15.0 -pitch 50.0 -offset 10.0 -extend_to_core_ring
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# partitions: their TopMetal1 supply pins meet the TopMetal2 straps through TopVia2
+define_pdn_grid -macro -name stripes -cells tex_stripe -grid_over_boundary
+add_pdn_connect -grid stripes -layers {TopMetal1 TopMetal2}
+
+# trace FIFO SRAMs: Metal5 straps across their Metal4 supply pins, joined up to TopMetal1
+define_pdn_grid -macro -name fifo -cells RM_IHPSG13_2P_256x32_c2_bm_bist -grid_over_boundary
+add_pdn_stripe -grid fifo -layer Metal5 -width 3.0 -spacing 4.5 -pitch 15.0 -offset 5.0
+add_pdn_connect -grid fifo -layers {Metal4 Metal5}
+add_pdn_connect -grid fifo -layers {Metal5 TopMetal1}

@@ -1,0 +1,22 @@
+source [file join [file dirname [info script]] geometry.tcl]
+
+proc ports {patterns} {
+  return [lmap port [get_ports $patterns] {get_full_name $port}]
+}
+
+set centre $floorplan::centre
+set y0 $floorplan::core_y0
+
+# north: pass-through input at the centre channel, clock and reset beside it, pixels west of centre
+set_io_pin_constraint -pin_names [ports {fcb_in[*]}] -region top:[expr {$centre - 75}]-[expr {$centre + 75}]
+set_io_pin_constraint -pin_names [ports {clk rst_n}] -region top:[expr {$centre - 110}]-[expr {$centre - 85}]
+set_io_pin_constraint -pin_names [ports {pix_*}] -region top:[expr {$centre - 700}]-[expr {$centre - 200}]
+
+# south: pass-through output at the centre channel, traces east of it
+set_io_pin_constraint -pin_names [ports {fcb_out[*]}] -region bottom:[expr {$centre - 75}]-[expr {$centre + 75}]
+set_io_pin_constraint -pin_names [ports {trc_*}] -region bottom:[expr {$centre + 240}]-[expr {$centre + 400}]
+
+# west: AHB-Lite, JTAG and scan
+set_io_pin_constraint -pin_names [ports {h*}] -region left:[expr {$y0 + 700}]-[expr {$y0 + 1400}]
+set_io_pin_constraint -pin_names [ports {tck trst_n tms tdi tdo tdo_en}] -region left:[expr {$y0 + 500}]-[expr {$y0 + 620}]
+set_io_pin_constraint -pin_names [ports {scan_*}] -region left:[expr {$y0 + 100}]-[expr {$y0 + 400}]

@@ -1,0 +1,5 @@
+# Setup repair before the tree, so that long nets between the strips get their drivers sized
+# and buffered now; hold waits for the clock tree.
+repair_timing -setup -repair_tns 100
+detailed_placement
+estimate_parasitics -placement
