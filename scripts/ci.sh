@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Runs the landing checks, the long ones side by side, and prints one line per step and a total.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+log=build/ci
+
+step() {
+  local name=$1
+  shift
+  if "$@" >"$log/$name.log" 2>&1; then
+    echo "PASS $name" >"$log/$name.result"
+  else
+    echo "FAIL $name (see $log/$name.log)" >"$log/$name.result"
+  fi
+}
+
+rm -f "$log"/*.result
+
+# function checks of both levels, mutants included
+step top_function signoff run signoff/tex_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_tex_top &
+step stripe_function signoff run signoff/tex_stripe.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_tex_stripe &
+
+# partition flow through placement, floorplan targets and early sign-off
+(
+  step stripe_place make place-stripe STRIPE_CORES=4
+  step floorplan_check make floorplan-check STRIPE_CORES=4
+  step stripe_early signoff run signoff/tex_stripe.toml --early build/tex_stripe/results/ihp-sg13g2/tex_stripe/base/3_place.odb --out build/signoff/ci_tex_stripe_early
+) &
+
+# top constraints on its synthesized netlist
+(
+  step top_synth make top-synth TOP_CORES=2
+  step top_early signoff run signoff/tex_top.toml --early build/tex_top/tex_top.synth.v --out build/signoff/ci_tex_top_early
+) &
+
+wait
+
+passed=0
+failed=0
+for result in "$log"/*.result; do
+  cat "$result"
+  if grep -q '^PASS' "$result"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done
+for name in top_function stripe_function stripe_early top_early; do
+  tail -n 1 "$log/$name.log" 2>/dev/null
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -eq 7 ]
