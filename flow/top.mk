@@ -8,7 +8,8 @@ TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/tex_top/base
 
 .PHONY: top-synth top-early top-floorplan top-place top-image top-clean
 
-top-synth:
+# synthesis reads the partition's typical view, so the partition is placed and abstracted first
+top-synth: abstract-stripe
 	$(TOP_ORFS) synth
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/tex_top.synth.v
 
@@ -16,7 +17,7 @@ top-synth:
 top-early: top-synth
 	signoff run signoff/tex_top.toml --early $(TOP_WORK)/tex_top.synth.v
 
-top-floorplan: top-synth abstract-stripe
+top-floorplan: top-synth
 	$(TOP_ORFS) floorplan
 
 top-place: top-floorplan

@@ -21,16 +21,13 @@ rm -f "$log"/*.result
 step top_function signoff run signoff/tex_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_tex_top &
 step stripe_function signoff run signoff/tex_stripe.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_tex_stripe &
 
-# partition flow through placement, floorplan targets and early sign-off
+# partition flow through placement, floorplan targets and early sign-off, then the top's
+# synthesis, which reads the partition's views, and its early sign-off
 (
   step stripe_place make place-stripe STRIPE_CORES=4
   step floorplan_check make floorplan-check STRIPE_CORES=4
   step stripe_early signoff run signoff/tex_stripe.toml --early build/tex_stripe/results/ihp-sg13g2/tex_stripe/base/3_place.odb --out build/signoff/ci_tex_stripe_early
-) &
-
-# top constraints on its synthesized netlist
-(
-  step top_synth make top-synth TOP_CORES=2
+  step top_synth make top-synth STRIPE_CORES=4 TOP_CORES=4
   step top_early signoff run signoff/tex_top.toml --early build/tex_top/tex_top.synth.v --out build/signoff/ci_tex_top_early
 ) &
 
