@@ -20,7 +20,7 @@ in runs/002.
 The design is not signed off. The RTL of both levels, the testbench and the flow through
 placement are in place; clock trees, routing, GDS, IR drop and whole sign-off runs have not been
 made yet. RTL freeze has not been declared. Figures below come from commit
-`FIGURE_COMMIT` and the runs named in the last column (records in `runs/`).
+`7c5f3e7` (RTL and flow unchanged since) and the runs named in the last column (records in `runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,12 +38,19 @@ made yet. RTL freeze has not been declared. Figures below come from commit
 
 ## Open items
 
-Everything after placement is open: scan stitching, clock trees with the SRAM branch taken early
-(hold at the SRAM inputs misses by up to 0.65 ns before the tree), routing, GDS and hand-off views,
-extraction, the power-virus power and IR runs at both levels, flat timing across the hierarchy and
-whole sign-off runs. The link holding queue of the edge bank is never filled by the bench, because
-the stripes run in lockstep; its assertions hold in every run. signoff/pending is empty because no
-whole sign-off run has been made; the checks that CI runs pass.
+- Everything after placement: scan stitching, clock trees with the SRAM branch taken early (hold at
+  the SRAM inputs misses by up to 0.65 ns before the tree, an estimate), routing, GDS and hand-off
+  views, extraction, the power-virus power and IR runs at both levels, flat timing across the
+  hierarchy, the skew and scan-shift scripts and whole sign-off runs. `signoff/pending` does not
+  exist yet because no whole sign-off run has been made; the checks that CI runs pass.
+- The top is placed against the partition's views written from its placed, unrouted database.
+- Two top-level select paths miss by 0.19 and 0.02 ns at placement (runs/003).
+- The edge bank's link holding queue is never filled by the bench, because the stripes run in
+  lockstep; its latency and overflow assertions hold in every run, but the collision is not
+  exercised.
+- The top's general mutant bar is met with no margin (26 of 30).
+- `hresetn` resets the AHB response logic directly, relying on AHB's release synchronous to `hclk`;
+  the constraints bound it by `set_max_delay` only.
 
 ## Layout of the repository
 
