@@ -81,6 +81,8 @@ The test command is `make ci` (what `.ci/run` calls). It runs, partly side by si
   orientation, routing layers, scan flops);
 - `signoff run --early` on the placed partition and on the top's synthesized netlist.
 
+From a clean clone on 15 cores it took 17 minutes and printed `ci: 7 passed, 0 failed`.
+
 Other targets: `make place-stripe`, `make abstract-stripe` (partition views for the top, one corner
 a session), `make top-place`, `make image-stripe`, `make top-image`, and `tests/bench.sh` and
 `tests/lanes.sh` for the bench outside sign-off (the latter at 6 and 7 lanes). `build/` holds every
