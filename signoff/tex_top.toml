@@ -13,15 +13,15 @@ gds = "build/tex_top/tex_top.final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv", "tb/models/tex_sram_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
+model = ["tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv", "tb/models/tex_sram_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_256x16_c2_bm_bist.sv"]
+model = ["tb/models/RM_IHPSG13_1P_256x16_c2_bm_bist.sv", "tb/models/tex_sram_model.sv"]
 
 [[macro]]
 name = "tex_stripe"

@@ -35,82 +35,41 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   input  [31:0] B_BIST_BM
 );
 
-  reg [31:0] memory [0:255];
-  reg [31:0] read_data_a;
-  reg [31:0] read_data_b;
-
-  // +sram_fault: one stuck-at bit at one address, chosen from the instance path
-  reg        fault_on;
-  reg [7:0]  fault_address;
-  reg [31:0] fault_mask;
-  reg        fault_value;
-  reg [31:0] hash;
-  string     path;
-
-  initial begin
-    path = $sformatf("%m");
-    hash = 32'h811C9DC5;
-    for (int i = 0; i < path.len(); i++) begin
-      hash = (hash ^ 32'(path[i])) * 32'h0100_0193;
-    end
-    fault_on = $test$plusargs("sram_fault");
-    fault_address = hash[7:0];
-    fault_mask = 32'h1 << (hash[23:8] % 32);
-    fault_value = hash[24];
-  end
-
-  function automatic [31:0] faulty(input [7:0] address, input [31:0] value);
-    if (fault_on && address == fault_address) begin
-      faulty = fault_value ? value | fault_mask : value & ~fault_mask;
-    end else begin
-      faulty = value;
-    end
-  endfunction
-
-  // each port's BIST pins replace its functional ones while its BIST_EN is high
-  wire        clock_a = A_BIST_EN ? A_BIST_CLK : A_CLK;
-  wire        enable_a = A_BIST_EN ? A_BIST_MEN : A_MEN;
-  wire        write_a = A_BIST_EN ? A_BIST_WEN : A_WEN;
-  wire        read_a = A_BIST_EN ? A_BIST_REN : A_REN;
-  wire [7:0]  address_a = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
-  wire [31:0] data_a = A_BIST_EN ? A_BIST_DIN : A_DIN;
-  wire [31:0] mask_a = A_BIST_EN ? A_BIST_BM : A_BM;
-  wire [31:0] merged_a = (memory[address_a] & ~mask_a) | (data_a & mask_a);
-
-  wire        clock_b = B_BIST_EN ? B_BIST_CLK : B_CLK;
-  wire        enable_b = B_BIST_EN ? B_BIST_MEN : B_MEN;
-  wire        write_b = B_BIST_EN ? B_BIST_WEN : B_WEN;
-  wire        read_b = B_BIST_EN ? B_BIST_REN : B_REN;
-  wire [7:0]  address_b = B_BIST_EN ? B_BIST_ADDR : B_ADDR;
-  wire [31:0] data_b = B_BIST_EN ? B_BIST_DIN : B_DIN;
-  wire [31:0] mask_b = B_BIST_EN ? B_BIST_BM : B_BM;
-  wire [31:0] merged_b = (memory[address_b] & ~mask_b) | (data_b & mask_b);
-
-  // port A: write, write-through, read
-  always @(posedge clock_a) begin
-    if (enable_a && write_a) begin
-      memory[address_a] <= merged_a;
-      if (read_a) begin
-        read_data_a <= faulty(address_a, merged_a);
-      end
-    end else if (enable_a && read_a) begin
-      read_data_a <= faulty(address_a, memory[address_a]);
-    end
-  end
-
-  // port B: write, write-through, read
-  always @(posedge clock_b) begin
-    if (enable_b && write_b) begin
-      memory[address_b] <= merged_b;
-      if (read_b) begin
-        read_data_b <= faulty(address_b, merged_b);
-      end
-    end else if (enable_b && read_b) begin
-      read_data_b <= faulty(address_b, memory[address_b]);
-    end
-  end
-
-  assign A_DOUT = read_data_a;
-  assign B_DOUT = read_data_b;
+  tex_sram_model #(
+    .WIDTH (32)
+  ) u_model (
+    .A_CLK       (A_CLK),
+    .A_MEN       (A_MEN),
+    .A_WEN       (A_WEN),
+    .A_REN       (A_REN),
+    .A_ADDR      (A_ADDR),
+    .A_DIN       (A_DIN),
+    .A_DOUT      (A_DOUT),
+    .A_BM        (A_BM),
+    .A_BIST_CLK  (A_BIST_CLK),
+    .A_BIST_EN   (A_BIST_EN),
+    .A_BIST_MEN  (A_BIST_MEN),
+    .A_BIST_WEN  (A_BIST_WEN),
+    .A_BIST_REN  (A_BIST_REN),
+    .A_BIST_ADDR (A_BIST_ADDR),
+    .A_BIST_DIN  (A_BIST_DIN),
+    .A_BIST_BM   (A_BIST_BM),
+    .B_CLK       (B_CLK),
+    .B_MEN       (B_MEN),
+    .B_WEN       (B_WEN),
+    .B_REN       (B_REN),
+    .B_ADDR      (B_ADDR),
+    .B_DIN       (B_DIN),
+    .B_DOUT      (B_DOUT),
+    .B_BM        (B_BM),
+    .B_BIST_CLK  (B_BIST_CLK),
+    .B_BIST_EN   (B_BIST_EN),
+    .B_BIST_MEN  (B_BIST_MEN),
+    .B_BIST_WEN  (B_BIST_WEN),
+    .B_BIST_REN  (B_BIST_REN),
+    .B_BIST_ADDR (B_BIST_ADDR),
+    .B_BIST_DIN  (B_BIST_DIN),
+    .B_BIST_BM   (B_BIST_BM)
+  );
 
 endmodule
