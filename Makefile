@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all ci ci-stripe synth-stripe floorplan-stripe place-stripe finish-stripe floorplan-check \
+.PHONY: all ci synth-stripe floorplan-stripe place-stripe finish-stripe floorplan-check \
   early-stripe bench-stripe image-stripe abstract-stripe clean-stripe
 all: place-stripe
 
@@ -49,8 +49,6 @@ abstract-stripe: $(if $(filter 6_final,$(STRIPE_ABSTRACT_SOURCE)),finish-stripe,
 	cp $(STRIPE_RESULTS)/tex_stripe.lef $(STRIPE_RESULTS)/tex_stripe_slow.lib $(STRIPE_RESULTS)/tex_stripe_typ.lib \
 	  $(STRIPE_RESULTS)/tex_stripe_fast.lib $(STRIPE_WORK)/
 	if [ -f $(STRIPE_RESULTS)/6_final.gds ]; then cp $(STRIPE_RESULTS)/6_final.gds $(STRIPE_WORK)/tex_stripe.gds; fi
-
-ci-stripe: bench-stripe floorplan-check early-stripe
 
 clean-stripe:
 	rm -rf $(STRIPE_WORK)

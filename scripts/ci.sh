@@ -26,9 +26,9 @@ step stripe_function signoff run signoff/tex_stripe.toml --only lock,design,benc
 (
   step stripe_place make place-stripe STRIPE_CORES=4
   step floorplan_check make floorplan-check STRIPE_CORES=4
-  step stripe_early signoff run signoff/tex_stripe.toml --early build/tex_stripe/results/ihp-sg13g2/tex_stripe/base/3_place.odb --out build/signoff/ci_tex_stripe_early
+  step stripe_early make early-stripe STRIPE_CORES=4
   step top_synth make top-synth STRIPE_CORES=4 TOP_CORES=4
-  step top_early signoff run signoff/tex_top.toml --early build/tex_top/tex_top.synth.v --out build/signoff/ci_tex_top_early
+  step top_early make top-early STRIPE_CORES=4 TOP_CORES=4
 ) &
 
 wait
@@ -44,7 +44,7 @@ for result in "$log"/*.result; do
   fi
 done
 for name in top_function stripe_function stripe_early top_early; do
-  tail -n 1 "$log/$name.log" 2>/dev/null
+  grep -h '^SIGNOFF' "$log/$name.log" 2>/dev/null
 done
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ] && [ "$passed" -eq 7 ]
