@@ -2,8 +2,9 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 .PHONY: all ci synth-stripe floorplan-stripe place-stripe finish-stripe floorplan-check \
-  early-stripe bench-stripe image-stripe abstract-stripe clean-stripe
-all: place-stripe
+  early-stripe bench-stripe image-stripe abstract-stripe signoff-stripe clean-stripe \
+  signoff checks handoff
+all: signoff
 
 # stripe partition
 STRIPE_WORK = build/tex_stripe
@@ -39,16 +40,20 @@ image-stripe: place-stripe
 	$(STRIPE_ORFS) RUN_SCRIPT=scripts/save_layout_image.tcl RUN_LOG_NAME_STEM=save_layout_image run
 
 # Timing views for the top, one corner a session: with several corners loaded, the fast view
-# takes the slow clock-to-output. The partition is placed but not routed yet, so its views come
-# from placement; STRIPE_ABSTRACT_SOURCE=6_final takes them from the routed layout.
+# takes the slow clock-to-output. The landing checks take them from placement, make signoff
+# (STRIPE_ABSTRACT_SOURCE=6_final) from the routed layout.
 STRIPE_ABSTRACT_SOURCE ?= 3_place
 abstract-stripe: $(if $(filter 6_final,$(STRIPE_ABSTRACT_SOURCE)),finish-stripe,place-stripe)
 	for corner in slow fast typ; do \
-	  $(STRIPE_ORFS) ABSTRACT_SOURCE=$(STRIPE_ABSTRACT_SOURCE) CORNERS=$$corner do-generate_abstract || exit 1; \
+	  $(STRIPE_ORFS) ABSTRACT_SOURCE=$(STRIPE_ABSTRACT_SOURCE) CORNERS=$$corner \
+	    RUN_SCRIPT=flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	done
 	cp $(STRIPE_RESULTS)/tex_stripe.lef $(STRIPE_RESULTS)/tex_stripe_slow.lib $(STRIPE_RESULTS)/tex_stripe_typ.lib \
 	  $(STRIPE_RESULTS)/tex_stripe_fast.lib $(STRIPE_WORK)/
 	if [ -f $(STRIPE_RESULTS)/6_final.gds ]; then cp $(STRIPE_RESULTS)/6_final.gds $(STRIPE_WORK)/tex_stripe.gds; fi
+
+signoff-stripe: finish-stripe
+	signoff run signoff/tex_stripe.toml
 
 clean-stripe:
 	rm -rf $(STRIPE_WORK)

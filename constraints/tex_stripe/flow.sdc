@@ -10,3 +10,9 @@ set_case_analysis 0 [get_ports scan_mode]
 # The flow leaves scan_en free, so that the tools time and repair the functional and the shift
 # paths of the scan flops together; each sign-off mode holds it by case analysis.
 source constraints/tex_stripe/ports.sdc
+
+# scan_en changes only between scan shift and capture, when clk runs at 40 ns, and is held by
+# case analysis in the functional and BIST modes. The flow therefore gives its paths five clk
+# periods (37 ns); the sign-off shift mode times them at the full 40 ns.
+set_multicycle_path -setup 5 -from [get_ports scan_en]
+set_multicycle_path -hold 4 -from [get_ports scan_en]

@@ -46,22 +46,31 @@ export STRIPE_BAND_UM = 460
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# placement
+# placement; the scan chains are stitched after global placement, four on clk
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = flow/stripe/global_place.tcl
+export TEX_SCAN_CHAINS = clk 0 clk 1 clk 2 clk 3
 
 # clock tree
 # Liberty's fanout limit of 8 binds the tree's leaves and root too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.03
+export PRE_CTS_TCL = flow/sram_clock_detach.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/stripe/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# routing and finishing; decap cells break the Metal1 rules once routed
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # The flow's make knows the sources and its own scripts; these add this partition's settings and
 # hooks, so that a stage is redone when they change.
 STRIPE_STAGES = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 $(STRIPE_STAGES)/1_1_yosys_canonicalize.rtlil: flow/stripe/config.mk designs/tex_stripe.json
 $(STRIPE_STAGES)/2_1_floorplan.odb: flow/stripe/floorplan.tcl flow/stripe/tracks.tcl flow/stripe/fastroute.tcl \
-  constraints/tex_stripe/ports.sdc
-$(STRIPE_STAGES)/2_2_floorplan_macro.odb: flow/stripe/pins.tcl
-$(STRIPE_STAGES)/2_4_floorplan_pdn.odb: flow/stripe/pdn_check.tcl
-$(STRIPE_STAGES)/3_3_place_gp.odb: flow/stripe/global_place.tcl
+  constraints/tex_stripe/flow.sdc constraints/tex_stripe/ports.sdc
+$(STRIPE_STAGES)/2_2_floorplan_macro.odb: flow/stripe/macros.tcl flow/stripe/pins.tcl
+$(STRIPE_STAGES)/2_3_floorplan_tapcell.odb: flow/stripe/tapcell.tcl
+$(STRIPE_STAGES)/2_4_floorplan_pdn.odb: flow/stripe/pdn.tcl flow/stripe/pdn_check.tcl
+$(STRIPE_STAGES)/3_3_place_gp.odb: flow/stripe/global_place.tcl flow/scan_stitch.tcl
+$(STRIPE_STAGES)/4_1_cts.odb: flow/stripe/post_cts.tcl flow/sram_clock_detach.tcl flow/sram_clock_attach.tcl

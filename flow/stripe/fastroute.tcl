@@ -1,4 +1,7 @@
-# Every signal layer keeps 30% of its tracks in hand for the cell pins and the SRAMs' pin fan-out.
+# Metal2 carries the cell pins' access and Metal3 the SRAMs' pin fan-out, so both keep more
+# tracks in hand than the layers above.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
 set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $signal_layers 0.3
 set_routing_layers -signal $signal_layers -clock $signal_layers

@@ -1,3 +1,5 @@
+source flow/scan_stitch.tcl
+
 # slack at the slow corner, with parasitics estimated from placement
 report_worst_slack -max -digits 3
 report_tns -max -digits 3

@@ -35,12 +35,13 @@ set band_bottom [expr {[$core yMin] + $south_height + $coefficient_height}]
 set band_bottom [expr {[$core yMin] + ($band_bottom - [$core yMin]) / $row_height * $row_height}]
 set band_top [expr {$band_bottom + ($band_height + $row_height - 1) / $row_height * $row_height}]
 
-# row buffer at the north-east corner, pins facing south onto the intake
-set width [[$row_buffer getMaster] getWidth]
+# row buffer at the north-west corner, pins facing south onto the intake
+# The north ports stand east of it, above the gap beside the upper coefficient memory: that
+# memory blocks Metal2 and Metal4 over 600 um, and with the ports above it their nets had no
+# vertical route into the band (374 global-route overflows).
 set height [[$row_buffer getMaster] getHeight]
-set x [expr {[$core xMin] + ([$core xMax] - $width - [$core xMin]) / $site_width * $site_width}]
 $row_buffer setOrient R0
-$row_buffer setLocation $x [expr {[$core yMax] - $height}]
+$row_buffer setLocation [$core xMin] [expr {[$core yMax] - $height}]
 $row_buffer setPlacementStatus FIRM
 
 # coefficient memories on the west edge, pin edges facing each other across the band

@@ -46,14 +46,13 @@ foreach inst [$block getInsts] {
 set band_bottom [tcl::mathfunc::min {*}[lmap box $coefficient_boxes { $box yMax }]]
 set band_top [tcl::mathfunc::max {*}[lmap box $coefficient_boxes { $box yMin }]]
 
-# north: configuration, BIST, scan, straps, clock, reset and pixels, west of the row buffer
+# north: configuration, BIST, scan, straps, clock, reset and pixels, east of the row buffer
 # Vertical pins alternate between Metal2 and Metal4 one track pair apart, so each layer keeps a free track between pins.
 set north [ports {cfg_* bist_* scan_* strap_* clk rst_n pix_*}]
 set north_step [expr {2 * $x_pitch}]
-set north_end [expr {[$row_buffer xMin] - $halo}]
-set north_start [expr {($north_end - [llength $north] * $north_step) / $x_pitch * $x_pitch}]
-if {$north_start < [$die xMin] + $halo} {
-  utl::error FLW 921 "[llength $north] north pins do not fit west of the row buffer"
+set north_start [expr {([$row_buffer xMax] + $halo + $x_pitch - 1) / $x_pitch * $x_pitch}]
+if {$north_start + [llength $north] * $north_step > [$die xMax] - $halo} {
+  utl::error FLW 921 "[llength $north] north pins do not fit east of the row buffer"
 }
 place_row $north {Metal2 Metal4} $north_start [$die yMax] $north_step x {0.2 1.0}
 

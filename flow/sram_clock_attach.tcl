@@ -1,0 +1,79 @@
+# Every SRAM input needs about 1 ns of hold at the slow corner. Each SRAM's clock pins therefore
+# join the output of the nearest tree buffer whose clock arrives 0.2 to 0.35 ns before the mean
+# register arrival, and hold buffers cover the rest.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+estimate_parasitics -placement
+set mean [mean_clock_arrival clk slow]
+puts "mean register arrival of clk at the slow corner: [format %.3f $mean] ns"
+
+# A candidate must hang on the free clock, not behind a clock gate: its drivers up to the clk
+# port are all buffers.
+proc on_free_clock {inst} {
+  while {1} {
+    set input [lindex [lmap iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set iterm
+    }] 0]
+    set net [$input getNet]
+    if {[llength [$net getBTerms]]} {
+      return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set inst [$driver getInst]
+  }
+}
+
+# tree buffers by arrival
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![on_free_clock $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $arrival clk slow]} {
+      continue
+    }
+    set advance [expr {$mean - [sta::time_sta_ui [dict get $arrival clk slow]]}]
+    if {$advance >= 0.2 && $advance <= 0.35} {
+      lassign [$inst getLocation] x y
+      lappend candidates [list $x $y $advance [$iterm getNet] [$inst getName]]
+    }
+  }
+}
+if {![llength $candidates]} {
+  utl::error FLW 911 "no tree buffer reaches 0.2 to 0.35 ns before the mean register arrival"
+}
+
+# nearest candidate to each SRAM
+set sram_pins {}
+foreach {iterm net_name} $::sram_clock_pins {
+  dict lappend sram_pins [$iterm getInst] $iterm
+}
+dict for {sram iterms} $sram_pins {
+  set box [$sram getBBox]
+  set sram_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set sram_y [$box yMin]
+  set best {}
+  foreach candidate $candidates {
+    lassign $candidate x y advance net name
+    set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $net $name $advance]
+    }
+  }
+  lassign $best distance net name advance
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  puts "[$sram getName]: clock from $name, [format %.3f $advance] ns early, [format %.0f [expr {double($distance) / $micron}]] um away"
+}
+estimate_parasitics -placement

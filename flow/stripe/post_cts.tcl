@@ -1,0 +1,8 @@
+# Port budgets count from the registers' mean clock arrival, which exists once the tree is
+# built, so the constraints are read again before timing repair.
+set ::clock_tree_built 1
+source $::env(STRIPE_SDC)
+source flow/sram_clock_attach.tcl
+repair_timing_helper
+detailed_placement
+check_placement -verbose
