@@ -17,9 +17,12 @@ step() {
 
 rm -f "$log"/*.result
 
-# function checks of both levels, mutants included
-step top_function signoff run signoff/tex_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_tex_top &
-step stripe_function signoff run signoff/tex_stripe.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_tex_stripe &
+# function checks of both levels, coverage and mutants included
+step top_function signoff run signoff/tex_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_tex_top &
+step stripe_function signoff run signoff/tex_stripe.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_tex_stripe &
+
+# no control output unknown after reset, four-state
+step four_state tests/four_state.sh -o build/ci/four_state &
 
 # partition flow through placement, floorplan targets and early sign-off, then the top's
 # synthesis, which reads the partition's views, and its early sign-off
@@ -47,4 +50,4 @@ for name in top_function stripe_function stripe_early top_early; do
   grep -h '^SIGNOFF' "$log/$name.log" 2>/dev/null
 done
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 7 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 8 ]

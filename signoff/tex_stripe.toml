@@ -51,6 +51,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces every flip-flop by a mux-D scan flip-flop and stitches four chains after synthesis"
 
+# The workload run makes only the accesses that the function needs; the power virus accesses
+# every port of every SRAM in every cycle. The difference is added per instance, from the typical
+# Liberty energies (the derivation is in the specification, section SRAM duty and power virus).
 [power]
 mode = "func"
 workload = "test=workload"
+macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 6.16
+macro_mw.RM_IHPSG13_1P_256x16_c2_bm_bist = 1.68
+
+# code that no input reaches
+[[coverage.exclude]]
+module = "tex_stripe_lane_control"
+text = ["offset == 3'd0 ? new_", "if (reads) begin", "if (!(offset == 3'd0 && completes)) begin"]
+reason = "With LANES = 8 the offset is constant 0, so every lane cycle reads a new coefficient pair and completes it. These arms serve 6 and 7 lanes."
+
+[[coverage.exclude]]
+module = "tex_stripe_well_accumulator"
+text = ["end else if (opens[d]) begin"]
+reason = "A well opens in mid-step only at a nonzero lane offset, which LANES = 8 never has."

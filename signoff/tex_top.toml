@@ -101,7 +101,41 @@ reason = "the flow replaces the top's flip-flops by scan flip-flops and stitches
 # middle of the rail's ring wire, 7.24 um (VDD, outer) and 21.24 um (VSS, inner) inside the south
 # and north die edges. The die is 4831.20 x 1610.28 um; the taps move with the outline.
 [power]
+# The trace FIFO memories get the power of the accesses that the workload does not make and the
+# power virus does (specification, section SRAM duty and power virus).
+macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 4.11
 sources.VDD = [["TopMetal2", 805.2, 7.24], ["TopMetal2", 2415.6, 7.24], ["TopMetal2", 4026.0, 7.24],
                ["TopMetal2", 805.2, 1603.04], ["TopMetal2", 2415.6, 1603.04], ["TopMetal2", 4026.0, 1603.04]]
 sources.VSS = [["TopMetal2", 805.2, 21.24], ["TopMetal2", 2415.6, 21.24], ["TopMetal2", 4026.0, 21.24],
                ["TopMetal2", 805.2, 1589.04], ["TopMetal2", 2415.6, 1589.04], ["TopMetal2", 4026.0, 1589.04]]
+
+# code that no input reaches
+[[coverage.exclude]]
+module = "tex_stripe_lane_control"
+text = ["offset == 3'd0 ? new_", "if (reads) begin", "if (!(offset == 3'd0 && completes)) begin"]
+reason = "With LANES = 8 the offset is constant 0, so every lane cycle reads a new coefficient pair and completes it. These arms serve 6 and 7 lanes."
+
+[[coverage.exclude]]
+module = "tex_stripe_well_accumulator"
+text = ["end else if (opens[d]) begin"]
+reason = "A well opens in mid-step only at a nonzero lane offset, which LANES = 8 never has."
+
+[[coverage.exclude]]
+module = "tex_stripe_edge_bank"
+text = ["queue_valid[l][0] ? queue_", "if (pop[l]) begin", "queue_valid[l][1] ? queue_", "if (!queue_valid[l][0]) begin", "if (!queue_valid[l][1]) begin"]
+reason = "The four stripes run in lockstep, and a link beat reaches its side at least three cycles away from any deposit of the lanes on that side. It never waits, and the holding queue stays empty."
+
+[[coverage.exclude]]
+module = "tex_top_ahb_bridge"
+text = ["default: begin"]
+reason = "The state register holds only the five encoded states, each with its own arm."
+
+[[coverage.exclude]]
+module = "tex_top_mbist"
+text = ["default: begin"]
+reason = "The state register holds only the six encoded states, each with its own arm."
+
+[[coverage.exclude]]
+module = "tex_top_config_bus"
+text = ["default: begin"]
+reason = "A write to ID, STATUS, BIST_FAIL or an unassigned register word is refused with ERROR, so no register write reaches this arm."

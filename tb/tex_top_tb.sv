@@ -154,7 +154,6 @@ module tex_top_tb;
   assign hready = hreadyout & foreign_ready;
 
   assign scan_en = 1'b0;
-  assign scan_mode = 1'b0;
   assign scan_in = '0;
 
   // run control
@@ -1286,12 +1285,15 @@ module tex_top_tb;
   bit tap_request = 1'b0;
   bit tap_request_ir;
   int tap_request_length;
+  int tap_request_split = 0;
   logic [63:0] tap_request_in;
   logic [63:0] tap_request_out;
 
   always begin
     wait (tap_request);
-    if (tap_request_ir) begin
+    if (tap_request_split != 0) begin
+      tap_shift_paused_now(tap_request_ir, tap_request_length, tap_request_split, tap_request_in, tap_request_out);
+    end else if (tap_request_ir) begin
       tap_shift_ir_now(tap_request_in[3:0], tap_request_out[3:0]);
     end else begin
       tap_shift_dr_now(tap_request_length, tap_request_in, tap_request_out);
@@ -1301,6 +1303,7 @@ module tex_top_tb;
 
   task automatic tap_shift_ir(input logic [3:0] code, output logic [3:0] captured);
     tap_request_ir = 1'b1;
+    tap_request_split = 0;
     tap_request_in = {60'h0, code};
     tap_request = 1'b1;
     wait (!tap_request);
@@ -1309,6 +1312,20 @@ module tex_top_tb;
 
   task automatic tap_shift_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
     tap_request_ir = 1'b0;
+    tap_request_split = 0;
+    tap_request_length = length;
+    tap_request_in = data_in;
+    tap_request = 1'b1;
+    wait (!tap_request);
+    data_out = tap_request_out;
+  endtask
+
+  // a scan that rests in Pause after split bits and again before Update. A split of -1 goes from Capture
+  // straight to Exit1 and shifts nothing.
+  task automatic tap_shift_paused(input bit ir, input int length, input int split, input logic [63:0] data_in,
+                                  output logic [63:0] data_out);
+    tap_request_ir = ir;
+    tap_request_split = split;
     tap_request_length = length;
     tap_request_in = data_in;
     tap_request = 1'b1;
@@ -1338,6 +1355,39 @@ module tex_top_tb;
     for (int i = 0; i < length; i++) begin
       tap_step(i == length - 1, data_in[i], data_out[i]);
     end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_shift_paused_now(input bit ir, input int length, input int split, input logic [63:0] data_in,
+                                      output logic [63:0] data_out);
+    bit unused;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, unused);
+    if (ir) begin
+      tap_step(1'b1, 1'b0, unused);
+    end
+    if (split < 0) begin
+      tap_step(1'b0, 1'b0, unused);
+      tap_step(1'b1, 1'b0, unused);
+      tap_step(1'b1, 1'b0, unused);
+      tap_step(1'b0, 1'b0, unused);
+      return;
+    end
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == split - 1 || i == length - 1, data_in[i], data_out[i]);
+      if (i == split - 1) begin
+        for (int k = 0; k < 3; k++) begin
+          tap_step(1'b0, 1'b0, unused);
+        end
+        tap_step(1'b1, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+      end
+    end
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
   endtask
@@ -1556,6 +1606,12 @@ module tex_top_tb;
     gap_percent = 0;
     stall_percent = 50;
     long_stall_per_mille = 0;
+    queue_random_frame(PIXELS_RANDOM, 1'b1);
+    wait_traces(3000);
+
+    // a receiver taking one trace in ten stops the lanes at every step of a well, so the intake queues
+    // fill at every position of their pointers
+    stall_percent = 90;
     queue_random_frame(PIXELS_RANDOM, 1'b1);
     wait_traces(3000);
     stall_pattern = STALL_NONE;
@@ -1870,11 +1926,19 @@ module tex_top_tb;
     int result;
     logic [31:0] data;
 
-    // from a random start, every reset at its minimum length
+    // from a random start, every reset at its minimum length. scan_mode is high for the first half, which
+    // passes the reset pins to every domain unsynchronized as in scan test.
     pix_valid = 1'(random_below(2));
     pix_data = random40();
     trc_ready = 1'(random_below(2));
-    start_up(RESET_MIN_NS);
+    fork
+      start_up(RESET_MIN_NS);
+      begin
+        scan_mode = 1'b1;
+        #(RESET_MIN_NS / 2.0);
+        scan_mode = 1'b0;
+      end
+    join
     flush_source();
     prepare(4, 10);
     map_writes(4, 100);
@@ -1941,6 +2005,22 @@ module tex_top_tb;
     end
     read_back_all();
 
+    // rst_n alone shortly before an address phase, so that the clk side goes down during the data phase
+    for (int lead = 0; lead <= 8; lead++) begin
+      store_map(lead % STRIPES, 180 + lead, 16'(random32()));
+      data = {16'h0, 16'(random32())};
+      fork
+        begin
+          repeat (lead) @(negedge clk);
+          ahb_write(map_address(lead % STRIPES, 180 + lead), data, result);
+          note_write(map_address(lead % STRIPES, 180 + lead), data, result);
+        end
+        minimum_reset(0);
+      join
+      wait_bridge(map_address(3, 210), 1'b1, 32'h0000_7800 + lead * 16, errors_seen);
+    end
+    read_back_all();
+
     // afterwards everything works
     hold_check = 1'b1;
     configure(4, 10);
@@ -1952,6 +2032,7 @@ module tex_top_tb;
   task automatic run_bist();
     logic [31:0] data;
     int result;
+    bit writes_on;
     start_up(200.0);
     prepare(6, 10);
     start_run();
@@ -1959,10 +2040,20 @@ module tex_top_tb;
     queue_random_frame(PIXELS_RANDOM, 1'b1);
     queue_random_frame(PIXELS_RANDOM, 1'b1);
 
-    // BIST started in mid-traffic
+    // BIST started in mid-traffic while map writes run back to back, so that the start can meet an access
+    // in progress. A write that meets it may get either response.
     wait_trace_count(traces_seen + 800);
     hold_check = 1'b0;
-    bist_request(1'b1);
+    writes_on = 1'b1;
+    fork
+      begin
+        bist_request(1'b1);
+        writes_on = 1'b0;
+      end
+      for (int i = 0; writes_on; i++) begin
+        map_writes(1, 160 + i);
+      end
+    join
     clk_cycles(20);
     quiet_check = 1'b1;
     run_on = 1'b0;
@@ -2109,6 +2200,33 @@ module tex_top_tb;
         fail($sformatf("instruction %b: shifted %h out for %h in, expected a one-bit delay", 4'(code), out[23:0], pattern[23:0]));
       end
     end
+
+    // scans that rest in Pause-IR and Pause-DR and resume through Exit2
+    tap_instruction(IR_BYPASS);
+    tap_shift_paused(1'b1, 4, 2, {60'h0, IR_IDCODE}, out);
+    if (out[3:0] !== 4'b0001) begin
+      fail($sformatf("IR captured %b in a paused scan, expected 0001", out[3:0]));
+    end
+    tap_shift_paused(1'b0, 32, 13, {random32(), random32()}, out);
+    if (out[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE %h in a paused scan, expected %h", out[31:0], IDCODE_VALUE));
+    end
+    tap_instruction(IR_BYPASS);
+    pattern = {random32(), random32()};
+    tap_shift_paused(1'b0, 20, 7, pattern, out);
+    if (out[0] !== 1'b0 || out[19:1] !== pattern[18:0]) begin
+      fail($sformatf("BYPASS in a paused scan: shifted %h out for %h in", out[19:0], pattern[19:0]));
+    end
+
+    // Capture-IR straight to Update-IR loads the captured 0001, which is IDCODE
+    tap_shift_paused(1'b1, 4, -1, 64'h0, out);
+    check_idcode();
+
+    // an MBIST_START scan that shifts nothing leaves the request low
+    tap_instruction(IR_MBIST_START);
+    tap_shift_paused(1'b0, 1, -1, 64'h0, out);
+    clk_cycles(20);
+    read_expect(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF);
 
     // five TMS ones reset the TAP to IDCODE
     tap_instruction(IR_BYPASS);
@@ -2399,9 +2517,13 @@ module tex_top_tb;
       random_state = 1;
     end
 
-    rst_n = 1'b0;
-    hresetn = 1'b0;
-    trst_n = 1'b0;
+    // Every reset pin falls once before the first clock edge, with scan_mode high so that the fall passes
+    // the synchronizers. From a random start a pin that is already low gives no edge, and the flip-flops
+    // behind it would keep their start values until their next clock edge.
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    trst_n = 1'b1;
+    scan_mode = 1'b1;
     pix_valid = 1'b0;
     pix_data = '0;
     trc_ready = 1'b1;
@@ -2418,6 +2540,12 @@ module tex_top_tb;
       transfer_expect_mask[i] = 32'h0;
     end
     forget_memories();
+    #0.2;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    trst_n = 1'b0;
+    #0.2;
+    scan_mode = 1'b0;
 
     if (!(test_name inside {"workload", "frames", "stalls", "config", "reset_clk", "reset_ahb", "reset_min", "bist",
                             "bist_fault", "jtag", "vectors", "edges"})) begin
