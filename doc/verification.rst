@@ -1,0 +1,242 @@
+========================
+Koyukuk-TEX Verification
+========================
+
+Scan shift simulation
+=====================
+
+The flow replaces every flip-flop except the TAP's by a mux-D scan flip-flop
+(``sg13g2_sdfrbpq_1`` or ``_2``) and stitches the chains by location. Each
+``tex_stripe`` has four chains on ``clk``. ``tex_top`` has eight. Chains 0 to
+3 run from ``scan_in[i]`` through chain ``i`` of ``u_stripe_0`` to
+``u_stripe_3`` and on to ``scan_out[i]`` with no top-level flip-flop, chains 4
+to 6 hold the top's own ``clk`` flip-flops and chain 7 its ``hclk``
+flip-flops. The TAP's flip-flops on ``tck`` are not scanned.
+
+``tests/scan_shift.py`` checks one level's netlist in two independent ways.
+It first traces every chain in the netlist, from ``scan_in[i]`` through each
+scan flip-flop's ``SCD`` to ``Q`` link, across buffers, delay cells,
+inverters and assignments, to ``scan_out[i]``. A chain must reach its own
+output without a fork or a loop. The chain lengths must add up to the number
+of scan flip-flops in the netlist, which puts every scan flip-flop on exactly
+one chain. Every ``SCE`` must come from ``scan_en``, every chain must be
+clocked by its own clock (traced through buffers and clock gates), and the
+only flip-flops left unscanned must be the TAP's. At the top, a partition's
+chain counts with the length traced in the partition's netlist.
+
+It then simulates the gate netlist in the ``shift`` mode and flushes a
+pseudo-random bit stream through every chain. Verilator runs it with cell
+models that yosys writes from the kit's typical Liberty file. The Liberty
+file gives the clock-gate cell ``sg13g2_slgcp_1`` no function, so its model is
+``tests/scan_shift_clock_gate.v``. The SRAMs use the models in
+``tb/models``. At the top, each partition is simulated from its own netlist,
+verilated once as a hierarchical block.
+
+.. list-table:: Shift conditions
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Input
+     - Value
+   * - ``scan_en``, ``scan_mode``
+     - 1
+   * - ``rst_n``, ``hresetn``
+     - 1 (``scan_mode`` makes the raw resets drive every domain)
+   * - ``trst_n``, ``tck``
+     - 0 (the TAP is held in reset)
+   * - ``clk``, ``hclk``
+     - 40 ns period, in phase
+   * - ``scan_in[i]``
+     - a new bit 5 ns before each rising edge
+   * - other inputs
+     - 0
+
+``scan_out`` is sampled 5 ns before each rising edge. The stream is as long
+as the longest traced chain plus 300 cycles. A chain passes when its output
+repeats its input with a delay that equals its traced length, over at least
+256 compared bits, and all the netlist checks above hold. The script prints
+one line per chain and exits with 1 on any failure, on a missing file or
+tool, when a tool fails, and after 900 s in the build or the simulation.
+Its files go to ``build/scan_sim/LEVEL`` unless ``-o`` names a folder.
+
+.. code-block:: sh
+
+   tests/scan_shift.py stripe STRIPE_NETLIST
+   tests/scan_shift.py top TOP_NETLIST STRIPE_NETLIST
+
+The final netlists do not exist yet. The figures below come from the
+partition's placed and stitched netlist and from a top-level netlist that
+was stitched by ``flow/scan_stitch.tcl`` on a copy of the placed top-level
+database. The final netlists add the clock tree and hold buffers and will
+take longer.
+
+.. list-table:: Results on the placed netlists
+   :header-rows: 1
+   :widths: 15 15 15 25 30
+
+   * - Level
+     - Chain
+     - Clock
+     - Length (traced and simulated)
+     - Result
+   * - ``tex_stripe``
+     - 0
+     - ``clk``
+     - 720
+     - PASS
+   * - ``tex_stripe``
+     - 1 to 3
+     - ``clk``
+     - 721
+     - PASS
+   * - ``tex_top``
+     - 0
+     - ``clk``
+     - 2,880
+     - PASS
+   * - ``tex_top``
+     - 1 to 3
+     - ``clk``
+     - 2,884
+     - PASS
+   * - ``tex_top``
+     - 4
+     - ``clk``
+     - 1,291
+     - PASS
+   * - ``tex_top``
+     - 5, 6
+     - ``clk``
+     - 1,292
+     - PASS
+   * - ``tex_top``
+     - 7
+     - ``hclk``
+     - 98
+     - PASS
+
+The partition holds 2,883 scan flip-flops. The top holds 15,505, of which
+3,973 are its own and 2,883 are in each partition, and it leaves the TAP's 83
+flip-flops unscanned. With two threads the partition took 49 to 61 s and the
+top 102 to 133 s, depending on the machine's load. Building the simulation
+takes nearly all of it, and shifting the top's 3,184 cycles 4 s.
+
+To show that the script fails, one link was cut in a copy of the partition's
+netlist. The ``SCD`` pin of the flip-flop ``u_bist.addr_q[10]``, which takes
+``u_bist.write_q[1]``, was tied to ``1'b0``:
+
+.. code-block:: sh
+
+   sed 's/\.SCD(\\u_bist.write_q\[1\] )/.SCD(1'"'"'b0)/' \
+     build/dev/tex_stripe_stitched.v > build/scan_sim/cut/tex_stripe_cut.v
+   tests/scan_shift.py stripe build/scan_sim/cut/tex_stripe_cut.v -o build/scan_sim/cut/stripe
+
+The script reported that chain 3 ends at
+``u_bist.write_q[1]`` after 647 flip-flops, that ``scan_out[3]`` stays at 0,
+and that 74 scan flip-flops lie on no chain, and exited with 1.
+
+Icarus with the kit's Verilog models was tried first. A flip-flop whose
+clock passes through more buffers or a clock gate than its neighbour's takes
+the neighbour's new value in a zero-delay simulation, so Icarus needs a delay
+on every ``Q``, and even then it took 6.6 minutes on the top.
+
+Four-state reset simulation
+===========================
+
+``tests/four_state.sh`` simulates the RTL in Icarus Verilog (``-g2012``,
+four-state), once with ``tex_top`` and once with ``tex_stripe`` alone. It
+takes the RTL files of the design description, the SRAM models in
+``tb/models`` and the kit's Verilog model of the clock-gate cell. Every
+register starts unknown and every input is driven to a defined value.
+
+The testbenches run three ``clk`` cycles with the registers unknown, then
+assert every reset together for 200 ns. The checks start 100 ns into the
+reset, after the minimum length of each reset, and run to the end of the
+simulation. After the release the top's testbench makes an AHB read in the
+first cycles (it gets an ERROR response) and, 50 ``hclk`` cycles later, reads
+``ID``. It then writes ``FRAME_ROWS`` (K = 1), ``OUT_SHIFT``, ``COEF_HIGH``,
+words 0 to 7 of both coefficient memories and words 0 to 3 of every region
+map, and sets ``RUN``. Meanwhile the TAP shifts out ``IDCODE`` and goes
+through an IR and a DR scan of BYPASS. One frame of 512 beats of random
+pixels follows, with ``trc_ready`` low in about one cycle of eight, and the
+testbench waits for the 512 traces and 300 cycles more. The partition's
+testbench does the same through its ``cfg_*`` port, reads one coefficient
+word back, sends the beats against the credits and holds ``res_hold`` high
+in about one cycle of eight, with both edge straps set. The coefficients and
+map words in use are written because a trace computed from an unwritten SRAM
+word is unknown in a four-state simulation whatever the reset does.
+
+.. list-table:: Outputs checked for X and Z
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Level
+     - Output
+     - Checked
+   * - ``tex_top``
+     - ``pix_ready``, ``trc_valid``, ``scan_out``
+     - every ``clk`` edge
+   * - ``tex_top``
+     - ``trc_data``
+     - while ``trc_valid`` is 1
+   * - ``tex_top``
+     - ``hreadyout``, ``hresp``
+     - every ``hclk`` edge
+   * - ``tex_top``
+     - ``hrdata``
+     - at each read with an OKAY response
+   * - ``tex_top``
+     - ``tdo``, ``tdo_en``
+     - every ``tck`` edge
+   * - ``tex_stripe``
+     - ``pix_credit``, ``res_valid``, ``lkw_out_valid``, ``lke_out_valid``,
+       ``cfg_done``, ``bist_fail``, ``scan_out``
+     - every ``clk`` edge
+   * - ``tex_stripe``
+     - ``res_data``, ``lkw_out_beat`` and ``lkw_out_data``, ``lke_out_beat``
+       and ``lke_out_data``, ``cfg_rdata``
+     - while the matching valid is 1, at a read's ``cfg_done``
+
+``fcb_out`` is not checked. Its two stages have no reset by design and carry
+``fcb_in`` two cycles later.
+
+A run fails on an unknown sample, on a frame that does not deliver all its
+traces or results, on an RTL assertion, on a compile error or a missing tool
+or file, at the testbench's watchdog after 100 µs of simulated time, and when
+the simulator runs for more than 120 s. Icarus 12 leaves the delayed nets of
+the kit model's timing checks undriven, so the clock-gate cell gives X there,
+and the script refuses a version older than 13.
+
+.. code-block:: sh
+
+   tests/four_state.sh [-o FOLDER] [-r FILE]
+
+``-r FILE`` takes ``FILE`` in place of the RTL file of the same name. The
+reports go to ``build/scan_sim/four_state`` by default.
+
+.. list-table:: Results
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Level
+     - Outcome
+     - Time
+   * - ``tex_top``
+     - PASS, 512 traces, no unknown sample
+     - 5 s
+   * - ``tex_stripe``
+     - PASS, 128 results and 4 link beats, no unknown sample
+     - 1 s
+
+To show that the script fails, a copy of ``tex_stripe_bist.sv`` without the
+reset of ``bist_fail`` was given with ``-r``:
+
+.. code-block:: sh
+
+   sed "0,/bist_fail <= '0;/{/bist_fail <= '0;/d}" rtl/tex_stripe_bist.sv \
+     > build/scan_sim/four_state_bad/tex_stripe_bist.sv
+   tests/four_state.sh -o build/scan_sim/four_state_bad -r build/scan_sim/four_state_bad/tex_stripe_bist.sv
+
+The partition failed from 122.2 ns on with ``bist_fail`` at ``xxxx``, and the
+top failed when the ``STATUS`` read returned bit 3 (BIST fail) unknown. The
+script exited with 1.
