@@ -489,22 +489,23 @@ Partition
 ---------
 
 The partition outline is about 1:1.3 (wide to tall) at a starting
-utilization of 52%, with its size derived under Derivations. The row buffer
-sits at the north-west corner. The IHP SRAMs have every signal pin on one long edge
-(Metal2) and their supply pins upright on Metal4, so the row buffer is placed
-R0 with its pins facing south onto the pixel intake. The two coefficient
-memories stack in the middle with their pin edges facing each other, the
-upper one R0 and the lower one mirrored (MX), and the lanes fill the band
-between them, where the 96 coefficient bits of both memories fan out. The
-region map sits beside the lower coefficient memory, next to the lane
+utilization of 52%, with its size derived under Derivations. The IHP SRAMs
+have every signal pin on one long edge (Metal2) and their supply pins upright
+on Metal4, and each blocks Metal2 to Metal4, so no signal crosses one
+upright. The row buffer sits R0 at the north-west corner with its pins facing
+south. The two coefficient memories stack on the west side with their pin
+edges facing each other, the upper one R0 right under the row buffer (a
+channel of about 84 um between them) and the lower one mirrored (MX), and
+the lanes fill the 590 um band between them, where the 96
+coefficient bits of both memories fan out. The channel carries the row buffer's nets east and keeps four rows
+next to the row buffer for its capture registers and hold buffers; the rest
+of it takes no cells, since logic there would reach the band only round the
+upper memory. The pixel intake, configuration and BIST logic fill the east
+column beside both memories, open to the band.
+The region map sits beside the lower coefficient memory, next to the lane
 control. The edge bank sits at the band's west and east ends beside the link
-pins, and the result path runs south beside the lower coefficient memory to
+pins, and the result path runs south under the lower coefficient memory to
 the result pins.
-
-The coefficient memories block Metal2 to Metal4 over 600 um of the west
-side, so no signal crosses them upright. The north ports therefore stand
-east of the row buffer, above the gap beside the upper coefficient memory,
-and their nets run straight down into the band.
 
 .. list-table:: Partition pins
    :header-rows: 1

@@ -1,6 +1,7 @@
 # Every SRAM input needs about 1 ns of hold at the slow corner. Each SRAM's clock pins therefore
 # join the output of the nearest tree buffer whose clock arrives 0.2 to 0.35 ns before the mean
-# register arrival, and hold buffers cover the rest.
+# register arrival, and hold buffers cover the rest. A buffer qualifies only while the SRAM's
+# clock pins keep it within the fanout limit of 8.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
@@ -59,16 +60,20 @@ foreach {iterm net_name} $::sram_clock_pins {
   dict lappend sram_pins [$iterm getInst] $iterm
 }
 dict for {sram iterms} $sram_pins {
-  set box [$sram getBBox]
-  set sram_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set sram_y [$box yMin]
+  lassign [[lindex $iterms 0] getAvgXY] found sram_x sram_y
   set best {}
   foreach candidate $candidates {
     lassign $candidate x y advance net name
+    if {[llength [$net getITerms]] - 1 + [llength $iterms] > 8} {
+      continue
+    }
     set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
     if {![llength $best] || $distance < [lindex $best 0]} {
       set best [list $distance $net $name $advance]
     }
+  }
+  if {![llength $best]} {
+    utl::error FLW 914 "no tree buffer with room for the clock pins of [$sram getName]"
   }
   lassign $best distance net name advance
   foreach iterm $iterms {

@@ -42,7 +42,7 @@ export POST_PDN_TCL = flow/stripe/pdn_check.tcl
 export MACRO_PLACE_HALO = $(STRIPE_HALO_UM) $(STRIPE_HALO_UM)
 export STRIPE_HALO_UM = 10
 export STRIPE_SOUTH_UM = 130
-export STRIPE_BAND_UM = 460
+export STRIPE_BAND_UM = 590
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
@@ -61,6 +61,10 @@ export POST_CTS_TCL = flow/stripe/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # routing and finishing; decap cells break the Metal1 rules once routed
+# Hold repair at global routing buffers the row buffer's inputs in the channel under it, and the
+# router's incremental update stopped there on local congestion (GRT-0232) that detailed routing
+# clears, so global routing may end with overflow.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # The flow's make knows the sources and its own scripts; these add this partition's settings and
@@ -73,4 +77,5 @@ $(STRIPE_STAGES)/2_2_floorplan_macro.odb: flow/stripe/macros.tcl flow/stripe/pin
 $(STRIPE_STAGES)/2_3_floorplan_tapcell.odb: flow/stripe/tapcell.tcl
 $(STRIPE_STAGES)/2_4_floorplan_pdn.odb: flow/stripe/pdn.tcl flow/stripe/pdn_check.tcl
 $(STRIPE_STAGES)/3_3_place_gp.odb: flow/stripe/global_place.tcl flow/scan_stitch.tcl
-$(STRIPE_STAGES)/4_1_cts.odb: flow/stripe/post_cts.tcl flow/sram_clock_detach.tcl flow/sram_clock_attach.tcl
+$(STRIPE_STAGES)/4_1_cts.odb: flow/stripe/post_cts.tcl flow/sram_clock_detach.tcl flow/sram_clock_attach.tcl \
+  flow/clock_fanout.tcl

@@ -27,7 +27,7 @@ set region_map [lindex $region_maps 0]
 
 # band heights
 # The south zone holds the result path, the band between the coefficient memories the lanes,
-# the edge bank and the lane control; the zone under the row buffer takes the rest.
+# the edge bank and the lane control, and the east column beside both memories the rest.
 set south_height [expr {int($::env(STRIPE_SOUTH_UM) * $dbu)}]
 set band_height [expr {int($::env(STRIPE_BAND_UM) * $dbu)}]
 set coefficient_height [[$upper_coefficient getMaster] getHeight]
@@ -35,10 +35,12 @@ set band_bottom [expr {[$core yMin] + $south_height + $coefficient_height}]
 set band_bottom [expr {[$core yMin] + ($band_bottom - [$core yMin]) / $row_height * $row_height}]
 set band_top [expr {$band_bottom + ($band_height + $row_height - 1) / $row_height * $row_height}]
 
-# row buffer at the north-west corner, pins facing south onto the intake
-# The north ports stand east of it, above the gap beside the upper coefficient memory: that
-# memory blocks Metal2 and Metal4 over 600 um, and with the ports above it their nets had no
-# vertical route into the band (374 global-route overflows).
+# row buffer at the north-west corner, pins facing south
+# An SRAM blocks Metal2 to Metal4, so logic between the row buffer and the upper coefficient
+# memory reaches the band only round that memory's 600 um: placed there, multiplier cones missed
+# setup by 1.26 ns on the routed detours. The upper memory therefore sits 84 um under the row
+# buffer, and the channel keeps four rows for the row buffer's capture registers and hold
+# buffers; the intake, configuration and BIST logic fill the east column, open to the band.
 set height [[$row_buffer getMaster] getHeight]
 $row_buffer setOrient R0
 $row_buffer setLocation [$core xMin] [expr {[$core yMax] - $height}]
@@ -48,6 +50,17 @@ $row_buffer setPlacementStatus FIRM
 $upper_coefficient setOrient R0
 $upper_coefficient setLocation [$core xMin] $band_top
 $upper_coefficient setPlacementStatus FIRM
+set channel [expr {[[$row_buffer getBBox] yMin] - [[$upper_coefficient getBBox] yMax]}]
+if {$channel < 2 * $::env(STRIPE_HALO_UM) * $dbu} {
+  utl::error FLW 913 "the band leaves [expr {$channel / double($dbu)}] um between the row buffer and the upper coefficient memory"
+}
+
+# channel keep-out above the upper coefficient memory, all but four rows
+set halo [expr {int($::env(STRIPE_HALO_UM) * $dbu)}]
+set keep_out_top [expr {[[$row_buffer getBBox] yMin] - $halo - 4 * $row_height}]
+set keep_out_bottom [expr {[[$upper_coefficient getBBox] yMax] + $halo}]
+set keep_out_east [expr {[[$upper_coefficient getBBox] xMax] + $halo}]
+odb::dbBlockage_create $block [$core xMin] $keep_out_bottom $keep_out_east $keep_out_top
 $lower_coefficient setOrient MX
 $lower_coefficient setLocation [$core xMin] [expr {$band_bottom - $coefficient_height}]
 $lower_coefficient setPlacementStatus FIRM
@@ -65,3 +78,4 @@ foreach inst [list $row_buffer $upper_coefficient $lower_coefficient $region_map
   utl::info FLW 911 "[$inst getName] [[$inst getMaster] getName] [$inst getOrient] at\
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]"
 }
+

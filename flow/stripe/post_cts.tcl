@@ -3,6 +3,8 @@
 set ::clock_tree_built 1
 source $::env(STRIPE_SDC)
 source flow/sram_clock_attach.tcl
+source flow/clock_fanout.tcl
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
