@@ -2,7 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 .PHONY: all ci synth-stripe floorplan-stripe place-stripe finish-stripe floorplan-check \
-  early-stripe bench-stripe image-stripe abstract-stripe signoff-stripe clean-stripe \
+  early-stripe bench-stripe image-stripe image-stripe-routed abstract-stripe signoff-stripe clean-stripe \
   signoff checks handoff
 all: signoff
 
@@ -39,6 +39,15 @@ bench-stripe:
 image-stripe: place-stripe
 	$(STRIPE_ORFS) RUN_SCRIPT=scripts/save_layout_image.tcl RUN_LOG_NAME_STEM=save_layout_image run
 
+# the routed partition's pictures from the flow's final report, reduced for runs/
+STRIPE_REPORTS = $(STRIPE_WORK)/reports/ihp-sg13g2/tex_stripe/base
+image-stripe-routed: finish-stripe
+	for picture in placement routing; do \
+	  convert $(STRIPE_REPORTS)/final_$$picture.webp.png -resize 420x $(STRIPE_WORK)/routed_$$picture.png && \
+	  pngquant --force --quality 40-80 --output $(STRIPE_WORK)/tex_stripe_routed_$$picture.png \
+	    $(STRIPE_WORK)/routed_$$picture.png || exit 1; \
+	done
+
 # Timing views for the top, one corner a session: with several corners loaded, the fast view
 # takes the slow clock-to-output. The landing checks take them from placement, make signoff
 # (STRIPE_ABSTRACT_SOURCE=6_final) from the routed layout.
@@ -57,6 +66,27 @@ signoff-stripe: finish-stripe
 
 clean-stripe:
 	rm -rf $(STRIPE_WORK)
+
+# Every level from the sources to GDS, both sign-off runs, the own checks and the hand-off views.
+# The top takes the partition's views from the routed partition. Each step runs even when an
+# earlier one fails, and the target fails if any did.
+signoff:
+	status=0; \
+	$(MAKE) signoff-stripe || status=1; \
+	$(MAKE) STRIPE_ABSTRACT_SOURCE=6_final signoff-top || status=1; \
+	$(MAKE) STRIPE_ABSTRACT_SOURCE=6_final checks || status=1; \
+	$(MAKE) STRIPE_ABSTRACT_SOURCE=6_final handoff || status=1; \
+	exit $$status
+
+# own checks on the routed layouts: scan shift through every chain, four-state reset, and timing
+# and the clock tree flat across the hierarchy from both sign-off runs' netlists and parasitics
+checks:
+	status=0; \
+	python3 tests/scan_shift.py stripe $(STRIPE_RESULTS)/6_final.v || status=1; \
+	python3 tests/scan_shift.py top $(TOP_RESULTS)/6_final.v $(STRIPE_RESULTS)/6_final.v || status=1; \
+	tests/four_state.sh || status=1; \
+	scripts/flat_timing.sh || status=1; \
+	exit $$status
 
 # landing checks, as .ci/run calls them
 ci:

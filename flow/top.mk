@@ -6,7 +6,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(TOP_CORES)
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/tex_top/base
 
-.PHONY: top-synth top-early top-floorplan top-place top-image top-clean
+.PHONY: top-synth top-early top-floorplan top-place top-image top-finish top-abstract signoff-top handoff top-clean
 
 # synthesis reads the partition's typical view, so the partition is placed and abstracted first
 top-synth: abstract-stripe
@@ -23,6 +23,36 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(TOP_ORFS) place
 	cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/tex_top.placed.odb
+
+top-finish: top-place
+	$(TOP_ORFS) finish
+
+# the block's timing views, one corner a session
+top-abstract: top-finish
+	for corner in slow fast typ; do \
+	  $(TOP_ORFS) ABSTRACT_SOURCE=6_final CORNERS=$$corner \
+	    RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
+	done
+
+signoff-top: top-finish
+	signoff run signoff/tex_top.toml
+
+# hand-off views of the block: layout, abstract, timing views, netlist, parasitics and one SDC
+# for each mode
+HANDOFF = build/handoff
+handoff: top-abstract
+	mkdir -p $(HANDOFF)
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/tex_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/tex_top.v
+	cp $(TOP_RESULTS)/tex_top.lef $(TOP_RESULTS)/tex_top_slow.lib $(TOP_RESULTS)/tex_top_typ.lib \
+	  $(TOP_RESULTS)/tex_top_fast.lib $(HANDOFF)/
+	for corner in slow fast; do \
+	  cp build/signoff/tex_top/parasitics/$$corner.spef $(HANDOFF)/tex_top_$$corner.spef || exit 1; \
+	done
+	for mode in func shift mbist; do \
+	  $(TOP_ORFS) TEX_MODE=$$mode TEX_HANDOFF=$(CURDIR)/$(HANDOFF) \
+	    RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$mode run || exit 1; \
+	done
 
 top-image: top-place
 	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/top/layout_image.tcl RUN_LOG_NAME_STEM=layout_image run

@@ -68,13 +68,26 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
+# chains 0 to 3 run through the partitions; the flow stitches the top's own flops into 4 to 7
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
+export TEX_SCAN_CHAINS = clk 4 clk 5 clk 6 hclk 7
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
 # clock tree, repair and routing
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.03
+# The partitions block every signal layer. The tree is built round them and with no wide-wire
+# rule, since clock nets made 44,000 of the first global route's overflows. CTS_ARGS replaces
+# the two settings above, so they are repeated as flags.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+  -sink_clustering_size 8 -obstruction_aware -apply_ndr none
+export HOLD_SLACK_MARGIN = 0.05
+export PRE_CTS_TCL = $(TEX_ROOT)/flow/sram_clock_detach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# finishing; decap cells break the Metal1 rules once routed
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/block_antennas.tcl
