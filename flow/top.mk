@@ -26,6 +26,8 @@ top-place: top-floorplan
 
 top-finish: top-place
 	$(TOP_ORFS) finish
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/tex_top.final.odb
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/tex_top.final.gds
 
 # the block's timing views, one corner a session
 top-abstract: top-finish

@@ -2,9 +2,11 @@ Runs
 ====
 
 Each row is one run of the flow or of sign-off that decided something.
-Slack is at the slow corner with estimated parasitics and an ideal clock,
-after the flow's repair at that stage. Hold, overflow and DRC stay empty
-until a clock tree and routing have been run.
+Up to run 8, slack is at the slow corner with estimated parasitics and an
+ideal clock, after the flow's repair at that stage. From run 9 on, routed
+runs give the flow's final report (extracted parasitics, propagated clock)
+and sign-off runs the sign-off tool's figures; hold is the worst over the
+corners. DRC is the router's count, or the kit's deck in a sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -99,3 +101,83 @@ until a clock tree and routing have been run.
      -
      -
      - 004_mutants
+   * - 9
+     - ``tex_stripe``
+     - global routing, ports above the upper coefficient memory
+     -
+     -
+     -
+     - 374
+     -
+     -
+     - 005_stripe_route
+   * - 10
+     - ``tex_stripe``
+     - routed, 216 um zone above the upper memory
+     - -1.26
+     - -6.87
+     - 2 misses
+     - 0
+     - 0
+     - 665,359 with macros
+     - 005_stripe_route
+   * - 11
+     - ``tex_stripe``
+     - band region for the lanes, stopped after the tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - 005_stripe_route
+   * - 12
+     - ``tex_stripe``
+     - global routing, 84 um channel open
+     -
+     -
+     -
+     - 32
+     -
+     -
+     - 005_stripe_route
+   * - 13
+     - ``tex_stripe``
+     - global routing, 216 um channel, eight rows
+     -
+     -
+     -
+     - 1,267
+     -
+     -
+     - 005_stripe_route
+   * - 14
+     - ``tex_stripe``
+     - routed, 84 um channel, four rows
+     - +0.47
+     - 0
+     - 2 misses
+     - 0
+     - 0
+     - 665,428 with macros
+     - 005_stripe_route
+   * - 15
+     - ``tex_stripe``
+     - sign-off, whole, on run 14
+     - +0.389
+     - 0
+     - -0.011
+     -
+     - 0
+     - 399,335 cells
+     - 007_signoff
+   * - 16
+     - ``tex_top``
+     - global routing against the routed partition's views
+     - -0.062 (after the tree)
+     - -0.1
+     - -0.456 (after the tree)
+     - 27,487 after 20 rounds
+     -
+     -
+     - 006_top_route
