@@ -91,6 +91,13 @@ from = ["rst_n", "hresetn", "trst_n"]
 modes = ["shift"]
 reason = "in scan mode the synchronizers are bypassed, so the tester drives every asynchronous reset directly"
 
+# The AHB-Lite subordinate answers every transfer alike: it needs no burst, protection or lock
+# information, and HTRANS[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY).
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "hmastlock", "htrans[0]"]
+reason = "an AHB-Lite subordinate that treats every transfer alike reads only HTRANS[1] of the transfer attributes"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
