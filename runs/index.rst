@@ -181,3 +181,13 @@ corners. DRC is the router's count, or the kit's deck in a sign-off run.
      -
      -
      - 006_top_route
+   * - 17
+     - ``tex_top``
+     - sign-off, whole, layout without signal wiring
+     -
+     -
+     -
+     -
+     -
+     -
+     - 007_signoff

@@ -8,49 +8,63 @@ copies of the stripe partition `tex_stripe` (128 wells wide each) and 18 SRAMs i
 specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, and the review
 of the plan is `doc/design_review.rst`.
 
-![Placed top level](runs/tex_top_placed.png)
+![Routed partition](runs/tex_stripe_routed_placement.png)
 
-The picture shows the placed top level (runs/003): the four partitions in one row, the north strip
-with the pixel distributor and the first pass-through stage, the south strip with the trace FIFO
-memories on both sides of the centre channel, and the west column. The partition's own picture is
-in runs/002.
+The picture shows the routed partition `tex_stripe` (runs/005): the row buffer at the north-west
+corner, the upper coefficient memory under it with the channel for the row buffer's capture
+registers, the lane band, the lower coefficient memory and the region map, and the result path
+in the south. The placed top level is in runs/003.
 
 ## Status
 
-The design is not signed off. The RTL of both levels, the testbench and the flow through
-placement are in place; clock trees, routing, GDS, IR drop and whole sign-off runs have not been
-made yet. RTL freeze has not been declared. Figures below come from commit
-`7c5f3e7` (RTL and flow unchanged since) and the runs named in the last column (records in `runs/`).
+The design is not signed off. The partition is routed to GDS and has been through one whole
+sign-off run; the top level is built through its clock tree but does not route yet, and its
+sign-off run was made on a layout without signal wiring. Figures come from commit `3c733c3` and
+the runs named in the last column (records in `runs/`, table in `runs/index.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk period | 7.407 ns | placed slow-corner WNS: partition +0.37 ns, top -0.195 ns (target at placement: -0.37) | runs/002, runs/003 |
+| clk period, partition | 7.407 ns | setup +0.389 ns, hold -0.011 ns (fast corner, one scan path) | sign-off, runs/007 |
+| clk period, top | 7.407 ns | after the tree: setup -0.062 ns, hold -0.456 ns; not routed | runs/006 |
 | throughput (`bench_wells_per_kcycle`) | at least 356 | 501 | bench workload, 8 lanes |
-| wells per lane per 1,000 cycles | at least 61.9 | 62.6 | bench workload |
 | lanes | 6 to 8 | 8 | runs/001 |
-| partition cells (planned 17,000, ceiling 34,000) | 51,000 at synthesis | 18,282 without buffers | runs/001, runs/002 |
-| top's own cells (planned 13,000, ceiling 26,000) | 39,000 at synthesis | 16,507 without buffers and ties | runs/001, runs/003 |
-| partition starting utilization | 52% | 51.7% | runs/002 |
-| top outline | about 3:1 | 4,831.2 x 1,610.3 um (3.0:1) | runs/003 |
-| mutants, top | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | runs/004 |
-| mutants, partition | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | runs/004 |
-| hold, clk skew, insertion delay, IR drop, DRC, LVS | see the limits files | not run | |
+| partition cells (planned 17,000, ceiling 34,000) | 51,000 at synthesis | 18,280 logic cells | sign-off, runs/007 |
+| partition clock skew and latency | see flat limits | 0.556 ns, 1.78 ns (partition alone) | sign-off, runs/007 |
+| partition static drop | 0.4% | 0.064% (0.76 mV) at 29.5 mW, the workload's power plus the SRAM accesses of the power virus | sign-off, runs/007 |
+| partition DRC, LVS, antennas | clean | clean | sign-off, runs/007 |
+| coverage, lines and branches | 90% | top 100% and 100%, partition 97.8% and 94.6% (after exclusions) | CI |
+| mutants, top | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | CI |
+| mutants, partition | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | sign-off, runs/007 |
+| flat clk skew and insertion delay | 0.7 ns, 5.1 ns | not run (no routed top) | |
+| top static drop | 1.2% | not run (no routed top) | |
+
+RTL freeze: the RTL is frozen at commit `7c5f3e7`, the last that changed `rtl/`. From here on an
+RTL change needs a reason from a report, a review or a failing test, stated in its commit.
 
 ## Open items
 
-- Everything after placement: scan stitching, clock trees with the SRAM branch taken early (hold at
-  the SRAM inputs misses by up to 0.65 ns before the tree, an estimate), routing, GDS and hand-off
-  views, extraction, the power-virus power and IR runs at both levels, flat timing across the
-  hierarchy, the skew and scan-shift scripts and whole sign-off runs. `signoff/pending` does not
-  exist yet because no whole sign-off run has been made; the checks that CI runs pass.
-- The top is placed against the partition's views written from its placed, unrouted database.
-- Two top-level select paths miss by 0.19 and 0.02 ns at placement (runs/003).
+The items that sign-off reports and that are not met yet are the rows of `signoff/pending`, each
+with its figure. Beyond them:
+
+- The top level does not route: global routing ends with 27,487 tracks of overflow, most of it
+  over the partitions, because its placement puts logic in the channels and its scan chains and
+  clock tree cross the row (runs/006, with the changes for the next run). Everything that needs
+  the routed top is not run: its timing, power and drop, DRC, LVS, the hand-off views, the flat
+  timing and clock-tree scripts (`scripts/flat_timing.sh`), and the scan shift simulation of the
+  routed top.
+- The top was placed against the partition's views from a placement with an earlier band
+  height, so its partition pins differ from the routed partition's LEF (216 pins); the next top
+  run starts again from the floorplan.
+- `scripts/flat_timing.sh` has run only on placed netlists, and `tests/scan_shift.py` on the
+  routed partition and the placed top.
+- `hresetn` resets the AHB bridge's registers directly, relying on AHB's release synchronous to
+  `hclk`; sign-off's crossing check fails it (see `signoff/pending`).
 - The edge bank's link holding queue is never filled by the bench, because the stripes run in
   lockstep; its latency and overflow assertions hold in every run, but the collision is not
-  exercised.
+  exercised, and its branches are the partition's uncovered code.
 - The top's general mutant bar is met with no margin (26 of 30).
-- `hresetn` resets the AHB response logic directly, relying on AHB's release synchronous to `hclk`;
-  the constraints bound it by `set_max_delay` only.
+- The bench's guarded assertions in the partition can fire on random start values before reset
+  has acted; the bench gives every reset an edge at power-up, which another bench must also do.
 
 ## Layout of the repository
 
@@ -62,28 +76,38 @@ made yet. RTL freeze has not been declared. Figures below come from commit
 | `constraints/` | SDC by level and mode (`func`, `shift`, `mbist`) and the flow's own SDC |
 | `flow/` | OpenROAD-flow-scripts configurations and Tcl hooks for `tex_stripe` and `tex_top` |
 | `signoff/` | sign-off configurations; `*.limits.toml` are the specification's locked limits |
-| `doc/` | specification, interface, review table |
+| `doc/` | specification, interface, review table, verification and timing scripts |
 | `runs/` | run table and records, layout pictures |
 
 ## Building and testing
 
-Required tools, all installed on the build machine: `signoff` (the project's sign-off command),
+Required tools, all installed on the build machine: `signoff` (the project's sign-off command;
+only its verdict SIGNOFF PASS signs a level off),
 OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys (with `read_slang`), Verilator 5,
 Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 The test command is `make ci` (what `.ci/run` calls). It runs, partly side by side:
 
-- `signoff run signoff/tex_top.toml --only lock,design,bench,mutants` and the same for
+- `signoff run signoff/tex_top.toml --only lock,design,bench,coverage,mutants` and the same for
   `signoff/tex_stripe.toml` (the partition is tested inside the top's bench as `dut.u_stripe_1`);
+- `tests/four_state.sh`, a four-state simulation of both levels' RTL that fails on any unknown
+  control output after reset;
 - the partition flow through placement (`make place-stripe`), which stops on an unmatched
   constraint, an unconstrained endpoint, an illegal macro or an unconnected supply;
 - `scripts/check_floorplan.tcl` on the placed partition (utilization, keep-outs, pin sides, macro
   orientation, routing layers, scan flops);
 - `signoff run --early` on the placed partition and on the top's synthesized netlist.
 
-From a clean clone on 15 cores it took 17 minutes and printed `ci: 7 passed, 0 failed`.
+From a clean clone on 15 cores, with flow and sign-off runs beside it, it took 17 minutes and
+printed `ci: 8 passed, 0 failed`.
 
-Other targets: `make place-stripe`, `make abstract-stripe` (partition views for the top, one corner
-a session), `make top-place`, `make image-stripe`, `make top-image`, and `tests/bench.sh` and
-`tests/lanes.sh` for the bench outside sign-off (the latter at 6 and 7 lanes). `build/` holds every
-generated file and is not part of the repository.
+`make signoff` builds every level from the sources to GDS and runs `signoff` whole on the
+partition and then on the top, the own checks (`make checks`: the scan shift simulation of every
+chain at both levels, the four-state simulation, and flat timing and the clock tree across the
+hierarchy) and the hand-off views of the block (`make handoff`: GDS, LEF, Liberty at three
+corners, netlist, SPEF and one SDC for each mode, in `build/handoff/`). Each step runs even when
+an earlier one fails. Other targets: `make finish-stripe`, `make abstract-stripe` (partition views
+for the top, one corner a session; `STRIPE_ABSTRACT_SOURCE=6_final` takes them from the routed
+partition), `make top-place`, `make top-finish`, `make image-stripe-routed`, `make top-image`, and
+`tests/bench.sh` and `tests/lanes.sh` for the bench outside sign-off (the latter at 6 and 7 lanes).
+`build/` holds every generated file and is not part of the repository.
