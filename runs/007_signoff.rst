@@ -25,7 +25,8 @@ simulation on both netlists, coverage, mutants, crossings, power and drop
 passed. A second whole run on the same layout with ``--record`` gave the
 same figures and wrote ``runs/signoff.csv``, which later runs compare
 against; it still ended FAIL, since ``signoff/pending`` did not exist when
-it started.
+it started. With the list in place, ``--only slack,clocks,electrical`` on the
+same layout reports the three checks as open.
 
 .. list-table:: Partition figures (sign-off)
    :header-rows: 1
@@ -90,6 +91,11 @@ flow faults::
 
 Not run or not checked
 ----------------------
+
+The top's run was stopped after 77 minutes, with the kit's DRC deck still at
+four of its six extra rule sets on the 4.8 x 1.6 mm GDS. LVS, mutants,
+levels, goals and record were not reached in that run; the top's mutants
+pass in CI (26 of 30, 15 of 20).
 
 The scan shift simulation passed on the routed partition's netlist (four
 chains of 720 and 721 flip-flops, 2,883 in all, 56 s) and on the placed top

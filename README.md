@@ -98,7 +98,7 @@ The test command is `make ci` (what `.ci/run` calls). It runs, partly side by si
   orientation, routing layers, scan flops);
 - `signoff run --early` on the placed partition and on the top's synthesized netlist.
 
-From a clean clone on 15 cores, with flow and sign-off runs beside it, it took 17 minutes and
+From a clean clone on 15 cores, with flow and sign-off runs beside it, it took 14 to 17 minutes and
 printed `ci: 8 passed, 0 failed`.
 
 `make signoff` builds every level from the sources to GDS and runs `signoff` whole on the
