@@ -48,15 +48,18 @@ image-stripe-routed: finish-stripe
 	    $(STRIPE_WORK)/routed_$$picture.png || exit 1; \
 	done
 
-# Timing views for the top, one corner a session: with several corners loaded, the fast view
-# takes the slow clock-to-output. The landing checks take them from placement, make signoff
+# Timing views, one corner a session: with several corners loaded, the fast view takes the slow
+# clock-to-output. Arguments: the level's flow command and the stage the views come from.
+abstract_views = for corner in slow fast typ; do \
+	  $(1) ABSTRACT_SOURCE=$(2) CORNERS=$$corner \
+	    RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
+	done
+
+# The partition's views for the top. The landing checks take them from placement, make signoff
 # (STRIPE_ABSTRACT_SOURCE=6_final) from the routed layout.
 STRIPE_ABSTRACT_SOURCE ?= 3_place
 abstract-stripe: $(if $(filter 6_final,$(STRIPE_ABSTRACT_SOURCE)),finish-stripe,place-stripe)
-	for corner in slow fast typ; do \
-	  $(STRIPE_ORFS) ABSTRACT_SOURCE=$(STRIPE_ABSTRACT_SOURCE) CORNERS=$$corner \
-	    RUN_SCRIPT=flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
-	done
+	$(call abstract_views,$(STRIPE_ORFS),$(STRIPE_ABSTRACT_SOURCE))
 	cp $(STRIPE_RESULTS)/tex_stripe.lef $(STRIPE_RESULTS)/tex_stripe_slow.lib $(STRIPE_RESULTS)/tex_stripe_typ.lib \
 	  $(STRIPE_RESULTS)/tex_stripe_fast.lib $(STRIPE_WORK)/
 	if [ -f $(STRIPE_RESULTS)/6_final.gds ]; then cp $(STRIPE_RESULTS)/6_final.gds $(STRIPE_WORK)/tex_stripe.gds; fi

@@ -29,12 +29,9 @@ top-finish: top-place
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/tex_top.final.odb
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/tex_top.final.gds
 
-# the block's timing views, one corner a session
+# the block's own timing views
 top-abstract: top-finish
-	for corner in slow fast typ; do \
-	  $(TOP_ORFS) ABSTRACT_SOURCE=6_final CORNERS=$$corner \
-	    RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
-	done
+	$(call abstract_views,$(TOP_ORFS),6_final)
 
 signoff-top: top-finish
 	signoff run signoff/tex_top.toml

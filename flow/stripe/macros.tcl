@@ -78,4 +78,3 @@ foreach inst [list $row_buffer $upper_coefficient $lower_coefficient $region_map
   utl::info FLW 911 "[$inst getName] [[$inst getMaster] getName] [$inst getOrient] at\
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]"
 }
-
