@@ -83,8 +83,8 @@ otherwise.
    * - ``hresetn``
      - in
      - 1
-     - async
-     - AHB reset, active low
+     - hclk
+     - AHB reset, active low, released in step with ``hclk``
    * - ``hsel``
      - in
      - 1
@@ -457,8 +457,12 @@ Specification, section Memory BIST and JTAG.
 Resets
 ======
 
-Every reset asserts asynchronously. The reasons for the minimum lengths are
-given in Koyukuk-TEX Specification, section Resets.
+Every reset asserts asynchronously. ``rst_n`` and ``trst_n`` may also be
+released at any time, and each domain takes their release through a two-flop
+synchronizer. ``hresetn`` is released in step with ``hclk``, as AHB-Lite
+requires of its reset, and the bridge's AHB-side registers take it directly;
+the clk side takes it through a synchronizer. The reasons for the minimum
+lengths are given in Koyukuk-TEX Specification, section Resets.
 
 .. list-table::
    :header-rows: 1

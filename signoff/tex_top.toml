@@ -81,9 +81,16 @@ reason = "fail flags are loaded once before done rises and then held; the TAP ta
 # resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn", "trst_n"]
+from = ["rst_n", "trst_n"]
 modes = ["func", "mbist"]
 reason = "each reset asserts asynchronously and is released through a two-flop synchronizer in every domain that it clears"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_resets.u_clk_ahb_reset.*"]
+modes = ["func", "mbist"]
+reason = "the AHB reset is released in step with hclk and reaches the clk side only through its two-flop reset synchronizer"
 
 [[crossing]]
 scheme = "other"
