@@ -49,9 +49,12 @@ set_output_delay {*}$outside -max $budget(ahb) $ahb_outputs
 set_output_delay {*}$outside -min 0.0 $ahb_outputs
 
 # hclk: AHB reset. AHB-Lite asserts hresetn asynchronously and releases it in step with hclk, so
-# its release is timed like the other AHB inputs at the bridge's registers.
-set_input_delay {*}$outside -max $budget(ahb) [get_ports hresetn]
-set_input_delay {*}$outside -min 0.0 [get_ports hresetn]
+# in operation its release is timed at the bridge's registers. Scan mode gives it no budget, and
+# there the tester drives it like the other resets.
+if {[info exists budget(ahb_reset)]} {
+  set_input_delay {*}$outside -max $budget(ahb_reset) [get_ports hresetn]
+  set_input_delay {*}$outside -min 0.0 [get_ports hresetn]
+}
 
 # hclk: scan chain 7, and the scan controls, which also reach hclk registers
 set_input_delay {*}$outside -max $budget(scan_hclk) [get_ports {scan_in[7]}]
@@ -70,11 +73,16 @@ set_output_delay {*}$outside -min 0.0 [get_ports {tdo tdo_en}]
 
 # resets: asynchronous assertion, release through a two-flop synchronizer in each domain
 set reset_inputs [get_ports {rst_n trst_n}]
+if {![info exists budget(ahb_reset)]} {
+  set reset_inputs [get_ports {rst_n hresetn trst_n}]
+}
 # bounded like a crossing, since no clock launches them (in scan mode they reach every register)
 set_max_delay 7.0 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs ;# asynchronous inputs, no hold relation
 
-# hclk to clk: hresetn into the clk side's reset synchronizer
-set ahb_reset_clk [get_cells {u_resets.u_clk_ahb_reset.*}]
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports hresetn] -to $ahb_reset_clk
-set_false_path -hold -from [get_ports hresetn] -to $ahb_reset_clk ;# asynchronous clocks, no hold relation
+# hclk to clk: hresetn into the clk side's reset synchronizer, the only clk register that it
+# reaches outside scan mode; the bound includes its input delay
+if {[info exists budget(ahb_reset)]} {
+  set_max_delay 7.0 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
+  set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk] ;# asynchronous clocks, no hold relation
+}
