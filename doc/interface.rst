@@ -460,8 +460,9 @@ Resets
 Every reset asserts asynchronously. ``rst_n`` and ``trst_n`` may also be
 released at any time, and each domain takes their release through a two-flop
 synchronizer. ``hresetn`` is released in step with ``hclk``, as AHB-Lite
-requires of its reset, and the bridge's AHB-side registers take it directly;
-the clk side takes it through a synchronizer. The reasons for the minimum
+requires of its reset, at most 3 ns after a rising ``hclk`` edge. The bridge's
+AHB-side registers take it directly, and the clk side takes it through a
+synchronizer. In scan mode every reset is driven directly by the tester. The reasons for the minimum
 lengths are given in Koyukuk-TEX Specification, section Resets.
 
 .. list-table::

@@ -75,14 +75,14 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
 # clock tree, repair and routing
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 300
 # The partitions block every signal layer. The tree is built round them and with no wide-wire
 # rule, since clock nets made 44,000 of the first global route's overflows. CTS_ARGS replaces
 # the two settings above, so they are repeated as flags.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 300 \
   -sink_clustering_size 8 -obstruction_aware -apply_ndr none
 export HOLD_SLACK_MARGIN = 0.05
-export PRE_CTS_TCL = $(TEX_ROOT)/flow/sram_clock_detach.tcl
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export MIN_ROUTING_LAYER = Metal2

@@ -25,13 +25,14 @@ namespace eval floorplan {
   # channels east of stripes 0 to 3: the centre one carries the pass-through
   set channels [list [snap 20.0 $site] [snap 39.6 $site] [snap 20.0 $site] [snap 20.0 $site]]
 
-  # south strip: logic under the SRAMs (their pins face down), the SRAMs, result pipelines above
-  set under_sram [snap 56.0 $row]
-  set above_sram 60.0
-  set south [snap [expr {$under_sram + $sram_height + $above_sram}] $row]
+  # south strip: the SRAMs on the core's south edge with their pins facing north, and above them
+  # the band that holds the FIFO logic, the trace merge and the result pipelines
+  set above_sram 120.0
+  set south [snap [expr {$sram_height + $above_sram}] $row]
 
-  # north strip: pixel distributor, broadcast stages and the first pass-through stage
-  set north [snap 90.0 $row]
+  # north strip: pixel distributor, broadcast stages and the first pass-through stage; its height
+  # carries the broadcast and read-back buses along the row
+  set north [snap 120.0 $row]
 
   set core_height [expr {$south + [snap $stripe_height $row] + $north}]
   set die_height [expr {$core_height + 2 * $margin}]
@@ -61,8 +62,9 @@ namespace eval floorplan {
   set centre_x1 [lindex $stripe_x 2]
   set centre [expr {($centre_x0 + $centre_x1) / 2}]
 
-  # trace FIFO SRAMs on both sides of the centre channel, above the band that holds their logic
-  set sram_y [expr {$core_y0 + $under_sram}]
+  # trace FIFO SRAMs on both sides of the centre channel, flush with the core's south edge
+  set sram_y $core_y0
+  set sram_top [expr {$sram_y + $sram_height}]
   set sram_x [list [expr {round(floor(($centre_x0 - $sram_width) / $site) * $site * 1000) / 1000.0}] $centre_x1]
 
   set north_y0 [expr {round(($stripe_y + [snap $stripe_height $row]) * 1000) / 1000.0}]

@@ -13,7 +13,8 @@ foreach name [lsort -dictionary $stripes] x $floorplan::stripe_x {
   place_macro -macro_name $name -location [list $x $floorplan::stripe_y] -orientation R0 -exact
 }
 
-# trace FIFO SRAMs west and east of the centre channel, pins down toward the band that holds their logic
+# trace FIFO SRAMs west and east of the centre channel, mirrored so that their pins face north
+# onto the band that holds their logic
 foreach name [lsort -dictionary $srams] x $floorplan::sram_x {
-  place_macro -macro_name $name -location [list $x $floorplan::sram_y] -orientation R0 -exact
+  place_macro -macro_name $name -location [list $x $floorplan::sram_y] -orientation MX -exact
 }

@@ -12,9 +12,11 @@ set_io_pin_constraint -pin_names [ports {fcb_in[*]}] -region top:[expr {$centre 
 set_io_pin_constraint -pin_names [ports {clk rst_n}] -region top:[expr {$centre - 110}]-[expr {$centre - 85}]
 set_io_pin_constraint -pin_names [ports {pix_*}] -region top:[expr {$centre - 700}]-[expr {$centre - 200}]
 
-# south: pass-through output at the centre channel, traces east of it
+# south: pass-through output at the centre channel, traces just east of the east SRAM, which
+# blocks the vertical layers
 set_io_pin_constraint -pin_names [ports {fcb_out[*]}] -region bottom:[expr {$centre - 75}]-[expr {$centre + 75}]
-set_io_pin_constraint -pin_names [ports {trc_*}] -region bottom:[expr {$centre + 240}]-[expr {$centre + 400}]
+set trace_x [expr {$floorplan::centre_x1 + $floorplan::sram_width + 20}]
+set_io_pin_constraint -pin_names [ports {trc_*}] -region bottom:$trace_x-[expr {$trace_x + 160}]
 
 # west: AHB-Lite, JTAG and scan
 set_io_pin_constraint -pin_names [ports {h*}] -region left:[expr {$y0 + 700}]-[expr {$y0 + 1400}]

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # Port budgets count from the registers' mean clock arrival, which exists once the tree is
 # built, so the constraints are read again before timing repair.
 set ::clock_tree_built 1

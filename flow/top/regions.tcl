@@ -29,5 +29,5 @@ set centre $floorplan::centre
 # pass-through: first stage next to fcb_in, second next to fcb_out, a full cycle between them
 fence pass_north [list [expr {$centre - 160}] [expr {$floorplan::north_y0 + 2}] [expr {$centre + 160}] $floorplan::core_y1] \
   {u_pass_through_north.*}
-fence pass_south [list [expr {$centre - 220}] $floorplan::core_y0 [expr {$centre + 220}] [expr {$floorplan::sram_y - 2}]] \
-  {u_pass_through_south.*}
+fence pass_south [list [expr {$centre - 220}] [expr {$floorplan::sram_top + 2}] [expr {$centre + 220}] \
+  [expr {$floorplan::sram_top + 50}]] {u_pass_through_south.*}
