@@ -532,10 +532,16 @@ Top
 ---
 
 The four partitions sit in one row, all R0, so each east link pin faces the
-neighbour's west pin across a channel. The centre channel, between
-``u_stripe_1`` and ``u_stripe_2``, is 40 um wide and carries the
-pass-through bus on Metal2 and Metal4. The two outer channels are 20 um and
-carry the links and a TopMetal1 strap. A north strip holds the pixel
+neighbour's west pin across a channel. The partitions block every signal
+layer, so every top net that crosses the row passes through the centre
+channel, between ``u_stripe_1`` and ``u_stripe_2``: the pass-through bus, the
+clock trunk and about 40 other nets. The global router takes no track from a
+gcell that a partition touches, and a 40 um channel left it about 120
+vertical tracks for some 170 nets (runs/008), so the centre channel is 80 um
+wide. Its rows hold the pass-through's repeaters in the middle of the row and
+stop short of both strips. The two outer channels are 28.8 um, carry only the
+links, and have no rows, so that no cell, rail or rail via takes their tracks.
+A north strip holds the pixel
 distributor, the pass-through's first stage and the broadcast buses to the
 partitions. A south strip holds the result pipelines, the trace merge, the
 two trace FIFO memories on either side of the centre channel (mirrored, pins
@@ -556,14 +562,18 @@ depth to all four partitions.
    * - north, centre
      - ``clk``, ``rst_n``, ``fcb_in`` at the centre channel
    * - south, centre
-     - ``trc_data``, ``trc_valid``, ``trc_ready``, ``fcb_out`` at the centre
-       channel
+     - ``fcb_out`` at the centre channel
+   * - south, east of the east trace FIFO memory
+     - ``trc_data``, ``trc_valid``, ``trc_ready``, since the memory blocks the
+       vertical layers
    * - west
      - AHB-Lite (``h*``), JTAG (``tck``, ``tms``, ``tdi``, ``tdo``,
        ``tdo_en``, ``trst_n``), ``scan_*``
 
 The top's grid is a TopMetal1 and TopMetal2 core ring, TopMetal1 straps in
-the channels, strips and column, and TopMetal2 straps over everything,
+the channels, strips and column at a 36 um pitch (each strap's via stacks to
+the Metal1 rails take vertical tracks from Metal2 to Metal5), and TopMetal2
+straps over everything,
 joined to the partitions' TopMetal1 pins by TopVia2. Each rail has six
 TopMetal2 taps on the ring at 1/6, 1/2 and 5/6 of the width, three north and
 three south, which are the top's power sources. The lanes draw the densest
@@ -573,11 +583,15 @@ sit farthest from the taps, so the IR runs and their fixes start there.
 Clock tree
 ==========
 
-``clk`` enters at the north centre. The top's tree runs from there to the
-four partitions' clock pins, which sit at the middle of each partition's
-north edge, and to the registers of the strips and the west column. The
-partition clock pins are balanced to within 0.1 ns of each other, and the
-top's registers are balanced against the partitions' register leaves.
+``clk`` enters at the north centre. A root buffer beside the port drives two
+regional roots: one beside it for the north strip, the west column and the
+four partitions' clock pins (at the east end of each partition's north
+edge), and one at the south end of the centre channel for the south strip,
+reached by a single unbuffered trunk down the channel. Each region gets a
+tree of its own, since a tree built over the whole core crossed the row 68
+times (runs/008). The north tree balances the top's registers against the
+partitions' register leaves. Buffers before the south root then bring the
+south registers' mean arrival to the north one's at the slow corner.
 
 Every SRAM's data is captured in a register at its pins with no logic before
 it. The register loads through a clock gate, so no enable multiplexer stands
@@ -674,22 +688,22 @@ are given in the run records.
 Top outline
 -----------
 
-With partitions of width ``w`` and height ``h``, the row is ``4w`` plus one
-40 um and two 20 um channels. The north strip is 80 um and the south strip
-200 um (the trace FIFO memories are 137 um tall), and the core ring takes 25
-um on each side. Then
+With partitions of width ``w`` and height ``h``, the row is ``4w`` plus the
+80 um centre channel, two 28.8 um outer channels and 20 um east of the last
+partition. The north strip is 121 um. The south strip is 257 um: the trace
+FIFO memories (137 um tall) on the core's south edge and a 120 um band above
+them. The core ring takes 30.24 um on each side. Then
 
 .. code-block:: text
 
-   row width   = 4w + 40 + 2 x 20
-   die height  = h + 80 + 200 + 2 x 25
+   row width   = 4w + 80 + 2 x 28.8 + 20
+   die height  = h + 121 + 257 + 2 x 30.24
    die width   = 3 x die height
-   west column = die width - 2 x 25 - row width
+   west column = die width - 2 x 30.24 - row width
 
-With the estimate above (``w`` = 913, ``h`` = 1,186 um) the row is 3,730 um,
-the die 4,549 x 1,516 um (6.9 mm\ :sup:`2`) and the west column 769 um wide
-(estimate). Channels stay at 40 um at most whatever the partition size, and the
-west column absorbs the change.
+With the routed partition (``w`` = 925.92, ``h`` = 1,202.04 um) the row is
+3,862 um, the die 4,922 x 1,641 um (8.07 mm\ :sup:`2`) and the west column
+1,000 um wide. The west column absorbs any change of the partition's size.
 
 SRAM access and hold
 --------------------

@@ -85,6 +85,10 @@ export HOLD_SLACK_MARGIN = 0.05
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+# The gcells along a partition's edge have no capacity in the router's model, so every partition
+# pin and link adds overflow there that the detailed router does not see; the route is judged by
+# the overflow elsewhere.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 

@@ -22,8 +22,11 @@ namespace eval floorplan {
   # core margin holds the TopMetal1 and TopMetal2 ring; a multiple of both site and row
   set margin 30.24
 
-  # channels east of stripes 0 to 3: the centre one carries the pass-through
-  set channels [list [snap 20.0 $site] [snap 39.6 $site] [snap 20.0 $site] [snap 20.0 $site]]
+  # Channels east of stripes 0 to 3. The global router takes no track from a gcell that a
+  # partition touches, so a 20 um channel has none (runs/008). The outer ones carry the links and
+  # keep three free gcells; the centre one carries the pass-through and every other net that
+  # crosses the row, about 170 in all.
+  set channels [list [snap 28.8 $site] [snap 80.0 $site] [snap 28.8 $site] [snap 20.0 $site]]
 
   # south strip: the SRAMs on the core's south edge with their pins facing north, and above them
   # the band that holds the FIFO logic, the trace merge and the result pipelines
