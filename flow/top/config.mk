@@ -89,9 +89,15 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 # pin and link adds overflow there that the detailed router does not see; the route is judged by
 # the overflow elsewhere.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# With that overflow left, the incremental routes of repair at this stage did not end within
+# 14 minutes, so timing is repaired only after the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
+# Antenna repair at this stage reroutes incrementally too, and did not end within 9 minutes;
+# the antennas are repaired after detailed routing.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # finishing; decap cells break the Metal1 rules once routed
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/block_antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl

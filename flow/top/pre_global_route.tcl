@@ -1,0 +1,14 @@
+source [file join [file dirname [info script]] block_antennas.tcl]
+
+# The stage ends with an incremental route after power recovery that does not pass
+# -allow_congestion, and stops there on the overflow along the partition edges (GRT-0116). Every
+# incremental route of this stage therefore gets the flag.
+if {[info commands ::tex_global_route] eq ""} {
+  rename ::global_route ::tex_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    ::tex_global_route {*}$args
+  }
+}
