@@ -191,3 +191,43 @@ corners. DRC is the router's count, or the kit's deck in a sign-off run.
      -
      -
      - 007_signoff
+   * - 18
+     - ``tex_top``
+     - tree over the whole core, first global routing pass
+     -
+     -
+     -
+     - 17,434 (first pass)
+     -
+     -
+     - 008_top_global_route
+   * - 19
+     - ``tex_top``
+     - regional clock trees, 40 um centre channel
+     - 0.000 (after the tree)
+     -
+     - +0.051 (after the tree)
+     - 13,651 after 10 rounds
+     -
+     -
+     - 008_top_global_route
+   * - 20
+     - ``tex_top``
+     - 80 um centre channel, TopMetal1 at 36 um
+     -
+     -
+     -
+     - 5,934 after 10 rounds
+     -
+     -
+     - 008_top_global_route
+   * - 21
+     - ``tex_top``
+     - global routing, 28.8 um outer channels, clock regions balanced
+     - 0.000 (after the tree)
+     -
+     - +0.050 (after the tree)
+     - 424 after 10 rounds
+     -
+     -
+     - 008_top_global_route
