@@ -29,6 +29,13 @@ lef = "$stripe/tex_stripe.lef"
 gds = "$stripe/6_final.gds"
 lib = { slow = "$stripe/tex_stripe_slow.lib", typical = "$stripe/tex_stripe_typ.lib", fast = "$stripe/tex_stripe_fast.lib" }
 
+# release of the AHB reset, at most 3 ns after a rising hclk edge (Koyukuk-TEX Interface,
+# section Resets); the AHB-Lite budgets of the specification name the bus signals only
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tex_top/func.sdc"]
