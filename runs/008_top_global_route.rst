@@ -98,6 +98,23 @@ repair had not ended after 14 and 9 minutes. The stage therefore skips both
 repairs, a wrapper in flow/top/pre_global_route.tcl gives every incremental
 route the flag, and antennas are repaired after detailed routing.
 
+Detailed routing
+----------------
+
+Detailed routing of run 21 started from 12,075 violations and came down as
+follows; every violation from the fifth round on lay in the 80 by 137 um gap
+between the trace FIFO memories, where the 128 ``fcb_out`` wires, the south
+clock tree's leaves, the memories' read data and the rails of the rows in
+that gap meet::
+
+   round      0      1     3    5    8   11   17   25   33   41   49
+   left  12,075  2,811   465  263  178   86   21   12    5    5    1
+
+Rounds took up to 5 minutes each, and the router had not ended when this
+record was written, so no routed database, GDS or extracted timing of the
+top exists yet. The next floorplan change is to leave that gap without rows,
+so that only the pass-through's wires use it.
+
 Not checked
 -----------
 

@@ -231,3 +231,13 @@ corners. DRC is the router's count, or the kit's deck in a sign-off run.
      -
      -
      - 008_top_global_route
+   * - 22
+     - ``tex_top``
+     - detailed routing of run 21, not ended at round 49
+     -
+     -
+     -
+     -
+     - 1 (router, round 49)
+     -
+     - 008_top_global_route

@@ -18,14 +18,16 @@ in the south. The placed top level is in runs/003.
 ## Status
 
 The design is not signed off. The partition is routed to GDS and has been through one whole
-sign-off run; the top level is built through its clock tree but does not route yet, and its
-sign-off run was made on a layout without signal wiring. Figures come from commit `3c733c3` and
-the runs named in the last column (records in `runs/`, table in `runs/index.rst`).
+sign-off run. The top level is placed against the routed partition's LEF, its clock trees are
+built by region, and it routes globally with 424 tracks of overflow; its detailed routing had
+come down to one violation but not ended when these figures were written, so the top has no
+routed layout and no sign-off run on one. Figures come from commit `8255512` and the runs named
+in the last column (records in `runs/`, table in `runs/index.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | clk period, partition | 7.407 ns | setup +0.389 ns, hold -0.011 ns (fast corner, one scan path) | sign-off, runs/007 |
-| clk period, top | 7.407 ns | after the tree: setup -0.062 ns, hold -0.456 ns; not routed | runs/006 |
+| clk period, top | 7.407 ns | after the tree (estimated): setup 0.000 ns, hold +0.050 ns; not routed | runs/008 |
 | throughput (`bench_wells_per_kcycle`) | at least 356 | 501 | bench workload, 8 lanes |
 | lanes | 6 to 8 | 8 | runs/001 |
 | partition cells (planned 17,000, ceiling 34,000) | 51,000 at synthesis | 18,280 logic cells | sign-off, runs/007 |
@@ -35,7 +37,7 @@ the runs named in the last column (records in `runs/`, table in `runs/index.rst`
 | coverage, lines and branches | 90% | top 100% and 100%, partition 97.8% and 94.6% (after exclusions) | CI |
 | mutants, top | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | CI |
 | mutants, partition | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | sign-off, runs/007 |
-| flat clk skew and insertion delay | 0.7 ns, 5.1 ns | not run (no routed top) | |
+| flat clk skew and insertion delay | 0.7 ns, 5.1 ns | not run (no routed top); top mean register arrival 2.31 ns after the tree (estimate) | runs/008 |
 | top static drop | 1.2% | not run (no routed top) | |
 
 RTL freeze: the RTL is frozen at commit `7c5f3e7`, the last that changed `rtl/`. From here on an
@@ -46,19 +48,18 @@ RTL change needs a reason from a report, a review or a failing test, stated in i
 The items that sign-off reports and that are not met yet are the rows of `signoff/pending`, each
 with its figure. Beyond them:
 
-- The top level does not route: global routing ends with 27,487 tracks of overflow, most of it
-  over the partitions, because its placement puts logic in the channels and its scan chains and
-  clock tree cross the row (runs/006, with the changes for the next run). Everything that needs
-  the routed top is not run: its timing, power and drop, DRC, LVS, the hand-off views, the flat
-  timing and clock-tree scripts (`scripts/flat_timing.sh`), and the scan shift simulation of the
-  routed top.
-- The top was placed against the partition's views from a placement with an earlier band
-  height, so its partition pins differ from the routed partition's LEF (216 pins); the next top
-  run starts again from the floorplan.
+- The top level is not routed to the end: detailed routing was still running with one violation
+  in the gap between the trace FIFO memories (runs/008). Everything that needs the routed top is
+  not run: its timing, power and drop, DRC, LVS, the hand-off views, the flat timing and
+  clock-tree scripts (`scripts/flat_timing.sh`), and the scan shift simulation of the routed top.
 - `scripts/flat_timing.sh` has run only on placed netlists, and `tests/scan_shift.py` on the
   routed partition and the placed top.
-- `hresetn` resets the AHB bridge's registers directly, relying on AHB's release synchronous to
-  `hclk`; sign-off's crossing check fails it (see `signoff/pending`).
+- `hresetn` must rise within 3 ns after a rising `hclk` edge (`doc/interface.rst`); the AHB
+  bridge's registers take it directly, as AHB-Lite allows, and the crossing check passes with it
+  timed against `hclk`.
+- A trial ECO of the partition for its hold, clock-slew and SRAM-pin misses lost 0.7 ns of setup
+  (to -0.316 ns, flow extraction) and was not kept. 80 SRAM output nets of the partition have a
+  wire buffer between the pin and the capture register, against the specification.
 - The edge bank's link holding queue is never filled by the bench, because the stripes run in
   lockstep; its latency and overflow assertions hold in every run, but the collision is not
   exercised, and its branches are the partition's uncovered code.
