@@ -1,25 +1,23 @@
 # The partitions block every signal layer, and a tree built over the whole core crossed the row
-# 68 times (runs/007). The clk sinks are therefore split at the row: the north strip, the west
+# 68 times (runs/008). The clk sinks are therefore split at the row: the north strip, the west
 # column and the partitions hang on clock_north, the south strip on clock_south, and a single
 # trunk down the centre channel feeds clock_south. Each region gets a tree of its own.
 source [file join [file dirname [info script]] geometry.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set buffer [[ord::get_db] findMaster sg13g2_buf_16]
 set wall_y0 [expr {round($floorplan::stripe_y * $dbu)}]
 
 proc clock_buffer {name x y} {
-  set inst [odb::dbInst_create $::clock_block $::clock_master $name]
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $::clock_block $name]
+  set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   return $inst
 }
-set ::clock_block $block
-set ::clock_master $buffer
 
 # roots beside the clk port and at the south end of the centre channel
 set port [$block findBTerm clk]

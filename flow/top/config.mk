@@ -85,9 +85,9 @@ export HOLD_SLACK_MARGIN = 0.05
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
-# The gcells along a partition's edge have no capacity in the router's model, so every partition
-# pin and link adds overflow there that the detailed router does not see; the route is judged by
-# the overflow elsewhere.
+# The gcells that a partition touches have no capacity in the router's model, so partition pins
+# and links leave overflow there that the detailed router does not see. The stage therefore ends
+# with congestion allowed, and the route is judged from its congestion report (runs/008).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 # With that overflow left, the incremental routes of repair at this stage did not end within
 # 14 minutes, so timing is repaired only after the tree.

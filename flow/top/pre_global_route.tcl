@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] block_antennas.tcl]
 
 # The stage ends with an incremental route after power recovery that does not pass
-# -allow_congestion, and stops there on the overflow along the partition edges (GRT-0116). Every
-# incremental route of this stage therefore gets the flag.
+# -allow_congestion, and stops there on the overflow that the first route leaves (GRT-0116).
+# Every incremental route of this stage therefore gets the flag.
 if {[info commands ::tex_global_route] eq ""} {
   rename ::global_route ::tex_global_route
   proc ::global_route {args} {
