@@ -98,6 +98,12 @@ repair had not ended after 14 and 9 minutes. The stage therefore skips both
 repairs, a wrapper in flow/top/pre_global_route.tcl gives every incremental
 route the flag, and antennas are repaired after detailed routing.
 
+.. figure:: tex_top_placed_run21.png
+
+   Run 21 after placement, drawn by flow/top/layout_image.tcl: the trace FIFO
+   memories on the south edge, the 80 um centre channel with repeaters only in
+   its middle, and the rowless outer channels.
+
 Detailed routing
 ----------------
 
