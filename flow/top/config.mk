@@ -72,6 +72,8 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 export TEX_SCAN_CHAINS = clk 4 clk 5 clk 6 hclk 7
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+# the 128 pass-through outputs need both vertical layers to fit the gap between the SRAMs
+export IO_PLACER_V = Metal2 Metal4
 
 # clock tree, repair and routing
 export CTS_CLUSTER_SIZE = 8
@@ -95,6 +97,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Antenna repair at this stage reroutes incrementally too, and did not end within 9 minutes;
 # the antennas are repaired after detailed routing.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+# With output pins under the SRAMs, detailed routing held one violation from round 45 to
+# round 60 at up to 11 minutes a round. It now ends by round 10, and the cap bounds a run that
+# does not converge. One round of antenna repair costs a second detailed route of 30 minutes.
+export DETAILED_ROUTE_END_ITERATION = 30
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 

@@ -12,9 +12,11 @@ set_io_pin_constraint -pin_names [ports {fcb_in[*]}] -region top:[expr {$centre 
 set_io_pin_constraint -pin_names [ports {clk rst_n}] -region top:[expr {$centre - 110}]-[expr {$centre - 85}]
 set_io_pin_constraint -pin_names [ports {pix_*}] -region top:[expr {$centre - 700}]-[expr {$centre - 200}]
 
-# south: pass-through output at the centre channel, traces just east of the east SRAM, which
-# blocks the vertical layers
-set_io_pin_constraint -pin_names [ports {fcb_out[*]}] -region bottom:[expr {$centre - 75}]-[expr {$centre + 75}]
+# south: pass-through output in the gap between the SRAMs, traces just east of the east SRAM.
+# The SRAMs block the vertical layers, and output pins under them left detailed routing with
+# shorts at the west SRAM's pin corner (runs/009).
+set gap [expr {($floorplan::centre_x1 - $floorplan::centre_x0) / 2 - 6}]
+set_io_pin_constraint -pin_names [ports {fcb_out[*]}] -region bottom:[expr {$centre - $gap}]-[expr {$centre + $gap}]
 set trace_x [expr {$floorplan::centre_x1 + $floorplan::sram_width + 20}]
 set_io_pin_constraint -pin_names [ports {trc_*}] -region bottom:$trace_x-[expr {$trace_x + 160}]
 

@@ -31,3 +31,18 @@ foreach row [$block getRows] {
   }
 }
 puts "rows removed from the channels: $removed"
+
+# The gap between the SRAMs carries the pass-through outputs to their pins. It gets no rows,
+# so that no output buffer, rail or rail via takes its tracks.
+set gap_x0 [expr {round(([lindex $floorplan::sram_x 0] + $floorplan::sram_width) * $dbu)}]
+set gap_x1 [expr {round([lindex $floorplan::sram_x 1] * $dbu)}]
+set gap_y1 [expr {round(($floorplan::sram_top + 2) * $dbu)}]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $gap_y1 && [$box xMin] >= $gap_x0 && [$box xMax] <= $gap_x1} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "rows removed from the SRAM gap: $removed"
