@@ -2,14 +2,16 @@ include = "signoff/tex_top.limits.toml"
 design = "design.json"
 patience = 4
 
-# folder of the partition's views; -D stripe=... points elsewhere
+# folders of the top's layout and of the partition's views; -D top=... and -D stripe=... point
+# elsewhere
 [vars]
+top = "build/tex_top"
 stripe = "build/tex_stripe/results/ihp-sg13g2/tex_stripe/base"
 
 [files]
-synth = "build/tex_top/tex_top.synth.v"
-odb = "build/tex_top/tex_top.final.odb"
-gds = "build/tex_top/tex_top.final.gds"
+synth = "$top/tex_top.synth.v"
+odb = "$top/tex_top.final.odb"
+gds = "$top/tex_top.final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -120,15 +122,15 @@ reason = "the flow replaces the top's flip-flops by scan flip-flops and stitches
 
 # Six TopMetal2 taps a rail on the core ring: x at 1/6, 1/2 and 5/6 of the die width, y on the
 # middle of the rail's ring wire, 7.24 um (VDD, outer) and 21.24 um (VSS, inner) inside the south
-# and north die edges. The die is 4831.20 x 1610.28 um; the taps move with the outline.
+# and north die edges. The die is 4921.92 x 1640.52 um; the taps move with the outline.
 [power]
 # The trace FIFO memories get the power of the accesses that the workload does not make and the
 # power virus does (specification, section SRAM duty and power virus).
 macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 4.11
-sources.VDD = [["TopMetal2", 805.2, 7.24], ["TopMetal2", 2415.6, 7.24], ["TopMetal2", 4026.0, 7.24],
-               ["TopMetal2", 805.2, 1603.04], ["TopMetal2", 2415.6, 1603.04], ["TopMetal2", 4026.0, 1603.04]]
-sources.VSS = [["TopMetal2", 805.2, 21.24], ["TopMetal2", 2415.6, 21.24], ["TopMetal2", 4026.0, 21.24],
-               ["TopMetal2", 805.2, 1589.04], ["TopMetal2", 2415.6, 1589.04], ["TopMetal2", 4026.0, 1589.04]]
+sources.VDD = [["TopMetal2", 820.32, 7.24], ["TopMetal2", 2460.96, 7.24], ["TopMetal2", 4101.6, 7.24],
+               ["TopMetal2", 820.32, 1633.28], ["TopMetal2", 2460.96, 1633.28], ["TopMetal2", 4101.6, 1633.28]]
+sources.VSS = [["TopMetal2", 820.32, 21.24], ["TopMetal2", 2460.96, 21.24], ["TopMetal2", 4101.6, 21.24],
+               ["TopMetal2", 820.32, 1619.28], ["TopMetal2", 2460.96, 1619.28], ["TopMetal2", 4101.6, 1619.28]]
 
 # code that no input reaches
 [[coverage.exclude]]

@@ -23,7 +23,7 @@ proc region_means {corner} {
 proc delay_before {inst master index} {
   set input [$inst findITerm A]
   set net [$input getNet]
-  set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master] clock_balance_$index]
+  set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master] clock_balance_${index}_buffer]
   $cell setLocation {*}[$inst getLocation]
   $cell setPlacementStatus PLACED
   set output [odb::dbNet_create $::block clock_balance_$index]
@@ -40,7 +40,7 @@ proc delay_before {inst master index} {
 estimate_parasitics -placement
 lassign [region_means slow] north south
 set early [expr {$north < $south ? "clock_north" : "clock_south"}]
-set target [$::block findInst $early]
+set target [$::block findInst ${early}_buffer]
 set index 0
 set step 0.0
 while {abs($north - $south) > 0.05 && $index < 80} {

@@ -8,9 +8,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set wall_y0 [expr {round($floorplan::stripe_y * $dbu)}]
 
+# The buffer is named after its net with a suffix, since a Verilog netlist cannot give an
+# instance and a net one name.
 proc clock_buffer {name x y} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] ${name}_buffer]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   set net [odb::dbNet_create $block $name]
