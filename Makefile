@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all ci synth-stripe floorplan-stripe place-stripe finish-stripe floorplan-check \
+.PHONY: all ci synth-stripe floorplan-stripe place-stripe finish-stripe eco-stripe floorplan-check \
   early-stripe bench-stripe image-stripe image-stripe-routed abstract-stripe signoff-stripe clean-stripe \
   signoff checks handoff
 all: signoff
@@ -64,7 +64,17 @@ abstract-stripe: $(if $(filter 6_final,$(STRIPE_ABSTRACT_SOURCE)),finish-stripe,
 	  $(STRIPE_RESULTS)/tex_stripe_fast.lib $(STRIPE_WORK)/
 	if [ -f $(STRIPE_RESULTS)/6_final.gds ]; then cp $(STRIPE_RESULTS)/6_final.gds $(STRIPE_WORK)/tex_stripe.gds; fi
 
-signoff-stripe: finish-stripe
+# Edits on the routed partition for the misses of its first sign-off run (runs/009), as the
+# variant eco2, which the partition's sign-off configuration reads
+STRIPE_ECO = $(STRIPE_ORFS) FLOW_VARIANT=eco2
+STRIPE_ECO_RESULTS = $(STRIPE_WORK)/results/ihp-sg13g2/tex_stripe/eco2
+eco-stripe: finish-stripe
+	$(STRIPE_ECO) RUN_SCRIPT=$(CURDIR)/flow/stripe/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	cp $(STRIPE_ECO_RESULTS)/6_1_fill.sdc $(STRIPE_ECO_RESULTS)/6_final.sdc
+	$(STRIPE_ECO) SKIP_REPORT_METRICS=1 do-6_report do-gds
+	cp $(STRIPE_RESULTS)/1_2_yosys.v $(STRIPE_ECO_RESULTS)/1_2_yosys.v
+
+signoff-stripe: eco-stripe
 	signoff run signoff/tex_stripe.toml
 
 clean-stripe:
@@ -85,7 +95,7 @@ signoff:
 # and the clock tree flat across the hierarchy from both sign-off runs' netlists and parasitics
 checks:
 	status=0; \
-	python3 tests/scan_shift.py stripe $(STRIPE_RESULTS)/6_final.v || status=1; \
+	python3 tests/scan_shift.py stripe $(STRIPE_ECO_RESULTS)/6_final.v || status=1; \
 	python3 tests/scan_shift.py top $(TOP_RESULTS)/6_final.v $(STRIPE_RESULTS)/6_final.v || status=1; \
 	tests/four_state.sh || status=1; \
 	scripts/flat_timing.sh || status=1; \

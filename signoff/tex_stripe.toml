@@ -2,7 +2,7 @@ include = "signoff/tex_stripe.limits.toml"
 design = "designs/tex_stripe.json"
 
 [vars]
-results = "build/tex_stripe/results/ihp-sg13g2/tex_stripe/base"
+results = "build/tex_stripe/results/ihp-sg13g2/tex_stripe/eco2"
 
 [files]
 synth = "$results/1_2_yosys.v"
