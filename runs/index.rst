@@ -241,3 +241,53 @@ corners. DRC is the router's count, or the kit's deck in a sign-off run.
      - 1 (router, round 49)
      -
      - 008_top_global_route
+   * - 23
+     - ``tex_top``
+     - detailed routing of run 21, capped at 30 rounds
+     -
+     -
+     -
+     - 424
+     - 7 (router, round 30)
+     -
+     - 009_top_detailed_route
+   * - 24
+     - ``tex_top``
+     - GDS, pass-through pins in the gap between the memories
+     - -0.76
+     - -4.78
+     -
+     - 118
+     - 0 (router)
+     -
+     - 009_top_detailed_route
+   * - 25
+     - ``tex_top``
+     - whole sign-off run on run 24
+     - -2.865
+     -
+     - -0.049
+     -
+     - not ended (4 M4.d so far)
+     -
+     - 009_top_detailed_route
+   * - 26
+     - ``tex_top``
+     - repair on the routed run 24, not kept
+     - -2.809
+     -
+     - +0.027
+     -
+     - 0 (router)
+     -
+     - 009_top_detailed_route
+   * - 27
+     - ``tex_stripe``
+     - edits on the routed partition, whole sign-off run
+     - +0.384
+     -
+     - +0.006
+     -
+     - clean
+     -
+     - 009_top_detailed_route

@@ -8,37 +8,41 @@ copies of the stripe partition `tex_stripe` (128 wells wide each) and 18 SRAMs i
 specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, and the review
 of the plan is `doc/design_review.rst`.
 
-![Routed partition](runs/tex_stripe_routed_placement.png)
+![Routed top level](runs/tex_top_routed_run24.png)
 
-The picture shows the routed partition `tex_stripe` (runs/005): the row buffer at the north-west
-corner, the upper coefficient memory under it with the channel for the row buffer's capture
-registers, the lane band, the lower coefficient memory and the region map, and the result path
-in the south. The placed top level is in runs/003.
+The picture shows the routed top level (run 24, runs/009): the west column with the AHB bridge,
+JTAG and configuration logic, the four partitions with the centre channel between the second and
+third, the north strip, and the south strip with the two trace FIFO memories and the
+pass-through's pins in the gap between them. The routed partition is in runs/005.
 
 ## Status
 
-The design is not signed off. The partition is routed to GDS and has been through one whole
-sign-off run. The top level is placed against the routed partition's LEF, its clock trees are
-built by region, and it routes globally with 424 tracks of overflow; its detailed routing had
-come down to one violation but not ended when these figures were written, so the top has no
-routed layout and no sign-off run on one. Figures come from commit `8255512` and the runs named
-in the last column (records in `runs/`, table in `runs/index.rst`).
+The design is not signed off. Both levels are routed to GDS. The partition has been through a
+whole sign-off run on its edited layout; the top's whole run passed LVS and every other check
+but DRC, whose deck had not ended when these figures were written. The partition's misses after its edits on the routed layout come down to one SRAM address
+pin's slew; the top's misses are setup on the config bus and the partitions' scan outputs,
+recovery from `rst_n` in shift mode, slew and capacitance on long nets, clock slew at five JTAG
+registers and 37 antenna nets, since no repair has run on its routed wires. Figures come from
+commit `e17861a` and the runs named in the last column (records in `runs/`, table in
+`runs/index.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk period, partition | 7.407 ns | setup +0.389 ns, hold -0.011 ns (fast corner, one scan path) | sign-off, runs/007 |
-| clk period, top | 7.407 ns | after the tree (estimated): setup 0.000 ns, hold +0.050 ns; not routed | runs/008 |
+| clk period, partition | 7.407 ns | setup +0.384 ns, hold +0.006 ns | sign-off, run 27 (runs/009) |
+| clk period, top | 7.407 ns | setup -1.431 ns (config bus), output setup -2.865 ns (scan_out), hold -0.049 ns (scan_in[3]) | sign-off, run 25 (runs/009) |
 | throughput (`bench_wells_per_kcycle`) | at least 356 | 501 | bench workload, 8 lanes |
 | lanes | 6 to 8 | 8 | runs/001 |
 | partition cells (planned 17,000, ceiling 34,000) | 51,000 at synthesis | 18,280 logic cells | sign-off, runs/007 |
 | partition clock skew and latency | see flat limits | 0.556 ns, 1.78 ns (partition alone) | sign-off, runs/007 |
 | partition static drop | 0.4% | 0.064% (0.76 mV) at 29.5 mW, the workload's power plus the SRAM accesses of the power virus | sign-off, runs/007 |
-| partition DRC, LVS, antennas | clean | clean | sign-off, runs/007 |
+| partition DRC, LVS, antennas | clean | clean | sign-off, run 27 (runs/009) |
+| top DRC, LVS, antennas | clean | DRC not ended (4 Metal4 density items in the parts that ended), LVS clean, 37 antenna nets | sign-off, run 25 (runs/009) |
 | coverage, lines and branches | 90% | top 100% and 100%, partition 97.8% and 94.6% (after exclusions) | CI |
 | mutants, top | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | CI |
 | mutants, partition | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | sign-off, runs/007 |
-| flat clk skew and insertion delay | 0.7 ns, 5.1 ns | not run (no routed top); top mean register arrival 2.31 ns after the tree (estimate) | runs/008 |
-| top static drop | 1.2% | not run (no routed top) | |
+| flat clk skew and insertion delay | 0.7 ns, 5.1 ns | 1.523 ns and 3.374 ns at the slow corner, 0.633 ns and 1.529 ns at the fast | `scripts/flat_timing.sh`, run 25 (runs/009) |
+| top static drop | 1.2% | 1.004% (VSS), 0.835% (VDD) at 177.19 mW | sign-off, run 25 layout (runs/009) |
+| scan shift, routed netlists | every chain | top 8 chains, 15,505 flip-flops; partition 2,883 | `tests/scan_shift.py`, runs 25 and 27 |
 
 RTL freeze: the RTL is frozen at commit `7c5f3e7`, the last that changed `rtl/`. From here on an
 RTL change needs a reason from a report, a review or a failing test, stated in its commit.
@@ -48,18 +52,21 @@ RTL change needs a reason from a report, a review or a failing test, stated in i
 The items that sign-off reports and that are not met yet are the rows of `signoff/pending`, each
 with its figure. Beyond them:
 
-- The top level is not routed to the end: detailed routing was still running with one violation
-  in the gap between the trace FIFO memories (runs/008). Everything that needs the routed top is
-  not run: its timing, power and drop, DRC, LVS, the hand-off views, the flat timing and
-  clock-tree scripts (`scripts/flat_timing.sh`), and the scan shift simulation of the routed top.
-- `scripts/flat_timing.sh` has run only on placed netlists, and `tests/scan_shift.py` on the
-  routed partition and the placed top.
+- The top carries the partition as routed in runs/005: its GDS, views and whole sign-off run
+  (run 25) predate the partition's edits (run 27). The next top run takes the edited partition.
+- No repair has run on the top's routed wires. A repair on the routed database (run 26) closed
+  most of the setup misses but buffered the reset nets and lost 2.1 ns of recovery in shift
+  mode, so it was not kept; the reset distribution needs its own buffering first.
+- Flat timing (`scripts/flat_timing.sh`) fails: the partitions' registers trail the top's by
+  about 0.7 ns at the slow corner, because the top's tree takes no account of the partitions'
+  internal clock latency, and the flat skew is 1.523 ns against 0.7 ns.
+- The antennas that the flow places beside the partitions' inputs are not seen by sign-off, and
+  the stricter antenna deck was not run on the top's GDS.
 - `hresetn` must rise within 3 ns after a rising `hclk` edge (`doc/interface.rst`); the AHB
   bridge's registers take it directly, as AHB-Lite allows, and the crossing check passes with it
   timed against `hclk`.
-- A trial ECO of the partition for its hold, clock-slew and SRAM-pin misses lost 0.7 ns of setup
-  (to -0.316 ns, flow extraction) and was not kept. 80 SRAM output nets of the partition have a
-  wire buffer between the pin and the capture register, against the specification.
+- Three of the partition's row buffer read bits (9, 11 and 14) keep a wire buffer between the
+  SRAM pin and the capture register, against the specification.
 - The edge bank's link holding queue is never filled by the bench, because the stripes run in
   lockstep; its latency and overflow assertions hold in every run, but the collision is not
   exercised, and its branches are the partition's uncovered code.
