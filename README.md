@@ -60,6 +60,7 @@ with its figure. Beyond them:
 - Flat timing (`scripts/flat_timing.sh`) fails: the partitions' registers trail the top's by
   about 0.7 ns at the slow corner, because the top's tree takes no account of the partitions'
   internal clock latency, and the flat skew is 1.523 ns against 0.7 ns.
+- The hand-off views (`make handoff`) have not been written from the routed top.
 - The antennas that the flow places beside the partitions' inputs are not seen by sign-off, and
   the stricter antenna deck was not run on the top's GDS.
 - `hresetn` must rise within 3 ns after a rising `hclk` edge (`doc/interface.rst`); the AHB
@@ -106,7 +107,7 @@ The test command is `make ci` (what `.ci/run` calls). It runs, partly side by si
   orientation, routing layers, scan flops);
 - `signoff run --early` on the placed partition and on the top's synthesized netlist.
 
-From a clean clone on 15 cores, with flow and sign-off runs beside it, it took 14 to 17 minutes and
+From a clean clone on 15 cores, with flow and sign-off runs beside it, it took 14 to 20 minutes and
 printed `ci: 8 passed, 0 failed`.
 
 `make signoff` builds every level from the sources to GDS and runs `signoff` whole on the
@@ -114,8 +115,9 @@ partition and then on the top, the own checks (`make checks`: the scan shift sim
 chain at both levels, the four-state simulation, and flat timing and the clock tree across the
 hierarchy) and the hand-off views of the block (`make handoff`: GDS, LEF, Liberty at three
 corners, netlist, SPEF and one SDC for each mode, in `build/handoff/`). Each step runs even when
-an earlier one fails. Other targets: `make finish-stripe`, `make abstract-stripe` (partition views
-for the top, one corner a session; `STRIPE_ABSTRACT_SOURCE=6_final` takes them from the routed
+an earlier one fails. Other targets: `make finish-stripe`, `make eco-stripe` (the edits on the
+routed partition, which its sign-off reads), `make abstract-stripe` (partition views for the
+top, one corner a session; `STRIPE_ABSTRACT_SOURCE=6_final` takes them from the routed
 partition), `make top-place`, `make top-finish`, `make image-stripe-routed`, `make top-image`, and
 `tests/bench.sh` and `tests/lanes.sh` for the bench outside sign-off (the latter at 6 and 7 lanes).
 `build/` holds every generated file and is not part of the repository.
