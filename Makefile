@@ -16,6 +16,10 @@ TOOL_SETTINGS = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT)
 force_if_missing = $(if $(filter-out $(wildcard $(1)),$(1)),FORCE)
 FORCE:
 
+# cores for each sign-off run, and further arguments such as --record
+SIGNOFF_CORES ?= 12
+SIGNOFF = signoff run -j $(SIGNOFF_CORES)
+
 # stripe partition
 STRIPE_WORK = build/tex_stripe
 STRIPE_CORES ?= 8
@@ -113,7 +117,7 @@ $(STRIPE_VIEW_STAMP): $(STRIPE_VIEW_STAMP).sha256 $(call force_if_missing,$(STRI
 	touch $@
 
 signoff-stripe: eco-stripe
-	signoff run signoff/tex_stripe.toml
+	$(SIGNOFF) $(SIGNOFF_ARGS) signoff/tex_stripe.toml
 
 clean-stripe:
 	rm -rf $(STRIPE_WORK)

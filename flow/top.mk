@@ -68,7 +68,7 @@ $(STAMPS)/top-abstract: $(STAMPS)/top-abstract.sha256 $(call force_if_missing,$(
 	touch $@
 
 signoff-top: top-finish
-	signoff run signoff/tex_top.toml -D stripe=$(STRIPE_VIEWS)
+	$(SIGNOFF) $(SIGNOFF_ARGS) signoff/tex_top.toml -D stripe=$(STRIPE_VIEWS)
 
 # hand-off views of the block: layout, abstract, timing views, netlist, parasitics and one SDC
 # for each mode, and the partition's views that the top was built and signed off with
