@@ -64,6 +64,7 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/regions.tcl
 export TAPCELL_TCL = $(TOP_FLOW)/rows.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/channel_straps.tcl
 
 # placement; the routability mode diverged here (GPL-0305, GPL-0307), since no signal can
 # cross a partition and every top-level net crowds into the strips and channels
