@@ -79,9 +79,10 @@ proc root_region {net region_of} {
   return ""
 }
 
-proc delay_before {inst master index} {
+proc delay_before {inst master} {
   set input [$inst findITerm A]
   set net [$input getNet]
+  set index [clock_balance_index]
   set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master] clock_balance_${index}_buffer]
   $cell setLocation {*}[$inst getLocation]
   $cell setPlacementStatus PLACED
@@ -94,42 +95,76 @@ proc delay_before {inst master index} {
   return $cell
 }
 
-# Every region is brought to the latest one's mean before balance. One buffer first before each
+# the next free number for a balance buffer, after those of earlier stages
+proc clock_balance_index {} {
+  while {[$::block findInst clock_balance_${::clock_balance_next}_buffer] ne "NULL"} {
+    incr ::clock_balance_next
+  }
+  return $::clock_balance_next
+}
+set ::clock_balance_next 0
+
+# the regions' roots, from the property that clock_regions.tcl gives them
+proc clock_roots {} {
+  set roots {}
+  foreach inst [$::block getInsts] {
+    set property [odb::dbStringProperty_find $inst clock_region]
+    if {$property ne "NULL"} {
+      dict set roots [$property getValue] $inst
+    }
+  }
+  if {[dict size $roots] == 0} {
+    error "clock balance: no instance carries the clock_region property"
+  }
+  return $roots
+}
+
+# Every region is brought to the latest one's mean at the start. One buffer first before each
 # early root, to learn its delay there, then most of the count that closes the gap, then single
-# steps.
-estimate_parasitics -placement
-set means [region_means]
-set first $means
-set target [tcl::mathfunc::max {*}[dict values $means]]
-set targets $::clock_roots
-set steps {}
-set index 0
-for {set round 0} {$round < 20} {incr round} {
-  set added_to {}
-  dict for {region mean} $means {
-    set gap [expr {$target - $mean}]
-    if {$gap <= 0.05} continue
-    set count 1
-    if {[dict exists $steps $region]} {
-      set count [expr {max(1, int(0.8 * $gap / [dict get $steps $region]))}]
-    }
-    for {set cell 0} {$cell < $count} {incr cell} {
-      dict set targets $region [delay_before [dict get $targets $region] sg13g2_buf_4 $index]
-      incr index
-    }
-    dict set added_to $region $count
-  }
-  if {![dict size $added_to]} break
-  estimate_parasitics -placement
-  set before $means
+# steps. The edit scripts run around each round's new buffers, and measure brings the parasitics
+# up to date.
+proc balance_regions {before_edit after_edit measure} {
+  set ::block [ord::get_db_block]
+  set ::clock_roots [clock_roots]
+  uplevel #0 $measure
   set means [region_means]
-  dict for {region count} $added_to {
-    set step [expr {([dict get $means $region] - [dict get $before $region]) / $count}]
-    if {$step > 0.0} { dict set steps $region $step }
+  set first $means
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set targets $::clock_roots
+  set steps {}
+  set added 0
+  for {set round 0} {$round < 20} {incr round} {
+    set gaps {}
+    dict for {region mean} $means {
+      if {$target - $mean > 0.05} { dict set gaps $region [expr {$target - $mean}] }
+    }
+    if {![dict size $gaps]} break
+    uplevel #0 $before_edit
+    set added_to {}
+    dict for {region gap} $gaps {
+      set count 1
+      if {[dict exists $steps $region]} {
+        set count [expr {max(1, int(0.8 * $gap / [dict get $steps $region]))}]
+      }
+      for {set cell 0} {$cell < $count} {incr cell} {
+        dict set targets $region [delay_before [dict get $targets $region] sg13g2_buf_4]
+      }
+      dict set added_to $region $count
+      incr added $count
+    }
+    uplevel #0 $after_edit
+    uplevel #0 $measure
+    set before $means
+    set means [region_means]
+    puts "clock balance round $round: added [dict get $added_to], means [dict map {region mean} $means {format %.3f $mean}]"
+    dict for {region count} $added_to {
+      set step [expr {([dict get $means $region] - [dict get $before $region]) / $count}]
+      if {$step > 0.0} { dict set steps $region $step }
+    }
   }
+  dict for {region mean} $means {
+    puts [format "clk region %s: mean arrival %.3f ns at the slow corner, %.3f before balance" \
+      $region $mean [dict get $first $region]]
+  }
+  puts "clock balance buffers added: $added"
 }
-dict for {region mean} $means {
-  puts [format "clk region %s: mean arrival %.3f ns at the slow corner, %.3f before balance" \
-    $region $mean [dict get $first $region]]
-}
-puts "clock balance buffers: $index"

@@ -132,6 +132,8 @@ dict for {region terms} $sinks {
     $iterm connect [$block findNet clock_$region]
   }
   dict set roots $region $region_root
+  # later stages find the roots by this property
+  odb::dbStringProperty_create $region_root clock_region $region
   puts "clk region $region: [llength $terms] sinks, root at [expr {$x / $dbu}] [expr {$y / $dbu}]"
 }
 set ::clock_roots $roots

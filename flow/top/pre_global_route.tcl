@@ -12,3 +12,4 @@ if {[info commands ::tex_global_route] eq ""} {
     ::tex_global_route {*}$args
   }
 }
+
