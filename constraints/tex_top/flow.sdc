@@ -5,6 +5,10 @@ source constraints/tex_top/clocks.sdc
 source constraints/tex_top/budgets.sdc
 source constraints/tex_top/interfaces.sdc
 
+# Long nets reached 1.5 ns of slew within the library's 2.5 ns limit, and their extracted delay
+# then ran up to 0.6 ns over the flow's estimate (run 48), so repair holds every net to 1.0 ns.
+set_max_transition 1.0 [current_design]
+
 # scan_mode is static in every mode and only selects the reset sources, so the flow holds its
 # functional value and times the reset trees from their synchronizers, not a mode change.
 set_case_analysis 0 [get_ports scan_mode]

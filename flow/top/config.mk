@@ -109,9 +109,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # With output pins under the SRAMs, detailed routing held one violation from round 45 to
 # round 60 at up to 11 minutes a round. It now ends by round 10, and the cap bounds a run that
 # does not converge. A round of antenna repair costs a further detailed route of about 8 minutes;
-# after one round 16 nets were left (run 46).
+# one round left 16 nets (run 46) and two left 4, long wires from pass-through ports (run 47).
 export DETAILED_ROUTE_END_ITERATION = 30
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/pre_detail_route.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
