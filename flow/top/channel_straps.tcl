@@ -174,11 +174,12 @@ foreach gap $gaps {
   lappend drawn [list $vdd $vdd_x0 [expr {$vdd_x0 + $width}]]
   lappend drawn [list $vss [expr {$vss_x1 - $width}] $vss_x1]
 }
-# The east margin strap overlaps the inner ring side, which is VSS, by a micron so that the
-# two join.
+# The east margin strap stops a spacing short of the inner ring side, which is VSS, and joins it
+# through the TopMetal2 straps that cross both: overlapping the side, its via arrays came within
+# 1.06 um of the ring's own and broke TV2.b 296 times (run 52).
 lassign $east_margin west east
 set ring_side_x0 [expr {$east + round(3.0 * $dbu)}]
-lappend drawn [list $vss [expr {$west + $clearance}] [expr {$ring_side_x0 + $dbu}]]
+lappend drawn [list $vss [expr {$west + $clearance}] [expr {$ring_side_x0 - $spacing}]]
 
 set vias 0
 foreach strap $drawn {
