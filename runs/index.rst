@@ -501,3 +501,53 @@ corners. DRC is the router's count, or the kit's deck in a sign-off run.
      - clean (main rules)
      - 479,220
      - 011_closure_windowed_power
+   * - 49
+     - both
+     - ``make signoff`` from a clean checkout of ``c5da5b9``
+     - +0.182 / -0.805 (sign-off)
+     -
+     - +0.030 / -0.061
+     -
+     - clean / clean (main rules)
+     -
+     - 012_channel_straps_clock_regions
+   * - 50
+     - ``tex_top``
+     - drop trial on run 48 with channel straps
+     -
+     -
+     -
+     -
+     -
+     -
+     - 012_channel_straps_clock_regions
+   * - 51
+     - ``tex_top``
+     - GDS, channel straps, regions balanced on a global route, 1.0 ns slew limit
+     - 0.00 (flow)
+     -
+     -
+     -
+     - 2 (router)
+     -
+     - 012_channel_straps_clock_regions
+   * - 52
+     - ``tex_top``
+     - whole sign-off run on run 51
+     - -0.105
+     -
+     - -0.248
+     -
+     - M2.b 1, TV2.b 296 (main rules)
+     - 500,613
+     - 012_channel_straps_clock_regions
+   * - 53
+     - both
+     - ``make signoff`` from a clean checkout of ``c5f6d5f``, stopped at the top's sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - 012_channel_straps_clock_regions
