@@ -75,8 +75,9 @@ Supply
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. Its grid is a
 TopMetal1 and TopMetal2 core ring of 12 um wires 2 um apart, ``VDD`` outer
-and ``VSS`` inner, TopMetal1 straps at a 36 um pitch in the channels, strips
-and west column, and TopMetal2 straps 16 um wide at a 50 um pitch for each
+and ``VSS`` inner, TopMetal1 straps at a 36 um pitch in the strips and west
+column, one 16.42 um ``VDD`` and one ``VSS`` TopMetal1 strap in each channel
+and a ``VSS`` strap east of the last partition, and TopMetal2 straps 16 um wide at a 50 um pitch for each
 rail across the whole core, which reach the partitions' TopMetal1 pins through
 TopVia2. Each rail is fed at six TopMetal2 taps on the ring, at 1/6, 1/2 and
 5/6 of the die width on the south (S1 to S3) and north (N1 to N3) sides. A
@@ -97,12 +98,25 @@ drop figures hold only when the parent connects all twelve.
    N3   4,101.6   north
    ===  ========  ==============
 
-At the power virus the block draws 254.39 mW (run 47), 212.0 mA a rail, with
+At the power virus the block draws 256.34 mW (run 52), 213.6 mA a rail, with
 the SRAM accesses that the workload does not make added as Koyukuk-TEX
 Specification, section SRAM duty and power virus, derives. The current of
-each tap was not computed. An even share would be 35.3 mA a tap (an
-estimate); the taps nearest the partitions' centres carry more. The parent
-sizes its feed for 1.25 times these currents.
+each tap below is the current that leaves its source square in sign-off's
+solution (``scripts/tap_currents.py`` on run 52), which sums to the rail's
+current. The parent sizes its feed for 1.25 times these currents.
+
+.. table:: Tap currents at the power virus (run 52)
+
+   ===  ===========  ===========
+   Tap  VDD (mA)     VSS (mA)
+   ===  ===========  ===========
+   S1   34.27        35.98
+   S2   32.52        27.09
+   S3   29.58        20.82
+   N1   37.45        41.90
+   N2   38.97        41.56
+   N3   40.82        46.28
+   ===  ===========  ===========
 
 Drop left to the parent
 -----------------------
@@ -116,12 +130,11 @@ section IR drop). The parent may add, at 1.25 times the power:
 
 .. code-block:: text
 
-   VDD   24 mV - 1.25 x (13.13 mV + 0.84 mV) = 6.5 mV
-   VSS   24 mV - 1.25 x (15.06 mV + 1.92 mV) = 2.8 mV
+   VDD   24 mV - 1.25 x (10.18 mV + 0.84 mV) = 10.2 mV
+   VSS   24 mV - 1.25 x (11.47 mV + 1.92 mV) = 7.3 mV
 
-The top's figures are from run 47 and the partition's from run 43. On VSS the
-top exceeds its share of 1.2% (15.06 mV is 1.2552%), so the parent has less
-than its planned margin there until that miss is closed. The two worst drops
+The top's figures are from run 52 and the partition's from run 43. Both
+levels are within their shares. The two worst drops
 need not lie in one place, so their sum keeps the parent's figure on the safe
 side. The block's two limits make up the whole
 24 mV, so a block at its limits would leave the parent nothing.
@@ -360,13 +373,15 @@ do not match the block described here.
 Not checked
 ===========
 
-- The top is not signed off. Its whole sign-off run 48 leaves the misses
-  listed in ``signoff/pending``: static drop on VSS, setup on the trace
-  FIFO's BIST compare, small hold misses at the pixel and pass-through
-  inputs, four scan ports without a port buffer and 4 antenna nets. The flat
-  clock skew at the slow corner is 1.043 ns against 0.7 ns. The partition is
-  signed off (run 43).
-- The current of each supply tap was not computed.
+- The top is not signed off. Its whole sign-off run 52 leaves the misses
+  listed in ``signoff/pending``: setup in the trace merge, hold at the pixel
+  inputs and on the configuration bus's scan path, 14 antenna nets, a
+  typical-corner clock slew at five JTAG registers, one Metal2 spacing
+  violation and TopVia2 spacing at the east ring side. The flat clock skew
+  was 1.043 ns against 0.7 ns at the slow corner on run 47 and was not
+  measured on run 51. The partition is signed off (run 43).
+- The hand-off views in ``build/handoff`` come from whichever databases
+  ``make handoff`` last built; the tap currents and drops above are run 52's.
 - Sign-off judges static drop only. Current density in the taps, the ring
   and the straps is not checked.
 - The Liberty views are not compared with the layout's timing. They are

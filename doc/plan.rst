@@ -613,11 +613,12 @@ cycle later.
        ``tdo_en``, ``trst_n``), ``scan_*``
 
 The top's grid is a TopMetal1 and TopMetal2 core ring, TopMetal1 straps in
-the channels, strips and column at a 36 um pitch (each strap's via stacks to
-the Metal1 rails take vertical tracks from Metal2 to Metal5), and TopMetal2
-straps over everything, joined to the partitions' TopMetal1 pins by TopVia2.
-Over the partitions the TopMetal2 straps alone carry the current across the
-row, so they are 16 um wide at a 50 um pitch for each pair of rails, which
+the strips and column at a 36 um pitch (each strap's via stacks to the Metal1
+rails take vertical tracks from Metal2 to Metal5), one wide ``VDD`` and one
+wide ``VSS`` TopMetal1 strap in each channel and a ``VSS`` strap east of the
+last partition, from ring to ring, and TopMetal2 straps over everything,
+joined to the partitions' TopMetal1 pins by TopVia2. Over the partitions the
+TopMetal2 straps alone carry the current across the row, so they are 16 um wide at a 50 um pitch for each pair of rails, which
 keeps TopMetal2 at 64% of the die against the kit's 70% density limit. Each rail has six
 TopMetal2 taps on the ring at 1/6, 1/2 and 5/6 of the width, three north and
 three south, which are the top's power sources. The lanes draw the densest
@@ -896,7 +897,33 @@ of 1.2 V (24 mV) at 1.25 times the power-virus power. It is split as 1.5%
 for the top (to the partitions' TopMetal1 pins) and 0.5% for the partition
 (from its pins to its cells), so at the simulated virus power the limits are
 1.5 / 1.25 = 1.2% (14.4 mV) for the top and 0.5 / 1.25 = 0.4% (4.8 mV) for
-the partition. The measured drops are given in the run records.
+the partition. The measured drops are given in the run records. The fixes at
+the top, each judged by sign-off's drop at the windowed power virus, were:
+
+.. list-table:: Grid fixes at the top (worst drop at the power virus)
+   :header-rows: 1
+
+   * - Fix
+     - VSS before
+     - VSS after
+     - VDD after
+     - Setup WNS after
+     - Record
+   * - TopMetal2 straps 10 to 16 um wide
+     - about 1.44% (run 33's 1.009% scaled to the windowed power, an estimate)
+     - 1.2552%
+     - 1.094%
+     - -0.805 ns
+     - runs/011, run 48
+   * - wide TopMetal1 straps in the channels and east margin
+     - 1.2552%
+     - 0.956%
+     - 0.848%
+     - -0.105 ns
+     - runs/012, runs 50 and 52
+
+The straps' setup figures come from whole rebuilds with other changes
+(runs/012), so the setup column is not the effect of the straps alone.
 
 SRAM duty and power virus
 -------------------------

@@ -8,45 +8,51 @@ copies of the stripe partition `tex_stripe` (128 wells wide each) and 18 SRAMs i
 specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, and the review
 of the plan is `doc/design_review.rst`.
 
-![Routed top level](runs/tex_top_routed_run47.png)
+![Routed top level](runs/tex_top_routed_run51.png)
 
-The picture shows the routed top level (run 47, runs/011): the west column with the AHB bridge,
-JTAG and configuration logic, the four partitions with their 38.88 um channels, the north strip,
-and the south strip with the two trace FIFO memories and the pass-through's pins in the gap
-between them. The routed partition is `runs/tex_stripe_routed_run35.png`.
+The picture shows the routed top level (run 51, runs/012): the west column with the AHB bridge,
+JTAG and configuration logic, the four partitions with their 38.88 um channels and the wide
+TopMetal1 straps in them, the north strip, and the south strip with the two trace FIFO memories
+and the pass-through's pins in the gap between them. The routed partition is
+`runs/tex_stripe_routed_run35.png`.
 
 ## Status
 
-The block is not signed off. The partition is: its whole sign-off run 43 ends `SIGNOFF PASS`
-with the windowed power virus. The top's whole run 48, on the route of run 47 with run 35's
-partition, ends `SIGNOFF OPEN` with 26 checks passed, DRC (the kit's main rules), LVS and
-the level check among them. Its misses, all in `signoff/pending`, are the static drop on VSS
-(1.2552% against 1.2%), setup on the trace FIFO's BIST compare (-0.805 ns), small hold misses at
-the pixel and pass-through inputs, four scan ports without a port buffer, and 4 antenna nets.
-The flat clk skew at the slow corner, 1.043 ns, also misses. The post-route repair stage
-(`flow/top/eco.tcl`) ran on runs 41 and 44 but did not give a better database (runs/011).
-Figures come from commit `06a4cef`, whose scripts built runs 35 and 47, and the runs named in the
-last column (records in `runs/`, table in `runs/index.rst`).
+The block is not signed off, and release 1.0 has not been made. The partition is signed off:
+its whole sign-off run 43 ends `SIGNOFF PASS` with the windowed power virus, and `make signoff`
+from a clean checkout gave the same verdict twice (runs 49 and 53). The top's last whole run,
+run 52 on the route of run 51, ends `SIGNOFF FAIL` with 23 checks passed, LVS and the level
+check among them. Its static drop now meets the limit (0.956% on VSS against 1.2%), and its
+scan ports all have port buffers. Its misses, all in `signoff/pending`, are setup -0.105 ns in
+the trace merge, hold -0.248 ns at the pixel inputs and -0.156 ns on the configuration bus's scan
+path, 14 antenna nets, a typical-corner clock slew of 163 ps at five JTAG registers, one Metal2
+spacing violation, and 296 TopVia2 spacing violations at the east ring side. The last has a fix
+in `flow/top/channel_straps.tcl` (commit after `c5f6d5f`) that no layout has been built with.
+Flat clk skew was last measured on run 47 (1.043 ns against 0.7 ns) and not on run 51. Figures
+come from commit `c5f6d5f`, whose scripts built runs 51 to 53, and from the runs named in the last
+column (records in `runs/`, table in `runs/index.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk period, partition | 7.407 ns | setup +0.182 ns, hold +0.030 ns | sign-off, run 43 (runs/011) |
-| clk period, top | 7.407 ns | setup -0.805 ns (trace FIFO BIST compare), hold -0.061 ns at the slow corner (pixel inputs), -0.040 ns at the fast (pass-through inputs) | sign-off, run 48 (runs/011) |
+| clk period, partition | 7.407 ns | setup +0.182 ns, hold +0.030 ns | sign-off, run 43 (runs/011), again in runs 49 and 53 |
+| clk period, top | 7.407 ns | setup -0.105 ns (trace merge), hold -0.248 ns at the slow corner (pixel inputs), -0.156 ns at the typical (configuration bus scan path) | sign-off, run 52 (runs/012) |
 | throughput (`bench_wells_per_kcycle`) | at least 356 | 501 | bench workload, 8 lanes |
 | lanes | 6 to 8 | 8 | runs/001 |
 | partition cells (planned 17,000, ceiling 34,000) | 51,000 at synthesis | 19,473 at synthesis | sign-off, run 43 |
-| power virus, windowed to the busy frames | | partition 47.32 mW, top 254.39 mW | sign-off, runs 43 and 48 |
+| power virus, windowed to the busy frames | | partition 47.32 mW, top 256.34 mW | sign-off, runs 43 and 52 |
 | partition static drop | 0.4% | 0.160% (1.92 mV) on VSS, 0.070% on VDD | sign-off, run 43; map `runs/tex_stripe_drop_run43.png` |
-| top static drop | 1.2% | VSS 1.2552% (15.1 mV), VDD 1.09% (13.1 mV) | sign-off, run 48; map `runs/tex_top_drop_run48.png` |
+| top static drop | 1.2% | VSS 0.956% (11.5 mV), VDD 0.848% (10.2 mV) | sign-off, run 52; map `runs/tex_top_drop_run52.png` |
+| drop summed at 1.25 times the power | 2% | VSS 1.40%, VDD 1.15% | runs 43 and 52 |
+| supply taps | | 20.8 to 46.3 mA each, 213.6 mA a rail | `scripts/tap_currents.py`, run 52 |
 | channels between partitions | 40 um | 38.88 um each | `scripts/check_floorplan_top.tcl`, run 47 |
-| outline | die area at most 8,100,000 um2, aspect 2.8 to 3.2 (top), 1.2 to 1.4 (partition) | 8,074,508 um2 and 3.000; 1,113,000 um2 and 1.298 | sign-off goals, runs 43 and 48 |
+| outline | die area at most 8,100,000 um2, aspect 2.8 to 3.2 (top), 1.2 to 1.4 (partition) | 8,074,508 um2 and 3.000; 1,113,000 um2 and 1.298 | sign-off goals, runs 43 and 52 |
 | partition DRC, LVS, antennas | clean | clean | sign-off, run 43 |
-| top DRC, LVS, antennas | clean | DRC clean (the kit's main rules), LVS clean, 4 antenna nets | sign-off, run 48 |
+| top DRC, LVS, antennas | clean | DRC (the kit's main rules) M2.b 1 and TV2.b 296, LVS clean, 14 antenna nets | sign-off, run 52 |
 | coverage, lines and branches | 90% | top 100% and 100% (CI), partition 97.8% and 94.6% (after exclusions, run 43) | CI and run 43 |
 | mutants, top | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | CI |
 | mutants, partition | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | sign-off, run 43 |
-| flat clk skew and insertion delay | 0.7 ns, 5.1 ns | 1.043 ns and 3.351 ns at the slow corner, 0.386 ns and 1.460 ns at the fast | `scripts/flat_timing.sh`, run 47 |
-| scan shift, routed netlists | every chain | top 8 chains, 15,605 flip-flops; partition 4 chains, 2,883 | `tests/scan_shift.py`, runs 47 and 35 |
+| flat clk skew and insertion delay | 0.7 ns, 5.1 ns | 1.043 ns and 3.351 ns at the slow corner, 0.386 ns and 1.460 ns at the fast; not measured on run 51 | `scripts/flat_timing.sh`, run 47 |
+| scan shift, routed netlists | every chain | top 8 chains, 15,605 flip-flops; partition 4 chains, 2,883 | `tests/scan_shift.py`, runs 51 and 35 |
 | edge bank arbitration | every offset, 4-cycle bound | 352 sums, 48 collisions, bound held | `tests/edge_bank.sh`, CI |
 
 RTL freeze: the RTL was frozen at commit `7c5f3e7`. One change followed, for a sign-off report:
@@ -58,26 +64,23 @@ report).
 The items that sign-off reports and that are not met yet are the rows of `signoff/pending`, each
 with its figure. Beyond them:
 
-- Static drop at the top is the main open job. The worst points are the centres of the eastern
-  partitions, which are fed only through the TopMetal2 straps and their own TopMetal1 pins from
-  the narrow channels. Stronger TopMetal1 straps in the channels and beside the last partition
-  are the planned fix (runs/011).
-- Flat clk skew is 1.043 ns at the slow corner against 0.7 ns (`scripts/flat_timing.sh`, run
-  47), and the shift mode misses setup by 1.278 ns from `rst_n` into the partitions' registers.
-  The regional roots met at placement, but the balance counts the trunk wires from placement
-  estimates, and after routing the partitions' clock pins arrive 1.095 to 1.545 ns after the
-  port. A balance on the routed trunks is the next step (runs/011).
-- The post-route repair stage reads sign-off's parasitics, but the resizer estimates the nets it
-  changes from wire load models, and with many buffers the antenna repair's guides were congested
-  and detailed routing stopped (DRT-0352). Its runs are recorded; the top's sign-off database
-  comes from the flow without it.
+- The east margin strap's fix (it stops short of the ring side) was solved for drop on run 48's
+  layout only. The top has to be built again with it, and then judged by the kit's deck.
+- Hold at the pixel inputs and on the configuration bus's scan path became worse on run 51,
+  after the clock regions were matched on a global route; the paths were not read.
+- Flat timing and the flat clk skew were not run on run 51. On run 47 the skew was 1.043 ns at
+  the slow corner against 0.7 ns, and shift-mode setup from `rst_n` missed by 1.278 ns. Run 51's
+  regions met within 0.132 ns on the global route (runs/012), against 0.478 ns before.
+- Hold repair puts delay cells on the pass-through inputs far from their ports, and those wires
+  break the antenna rule (11 of the 14 nets).
+- `make signoff` ran whole from a clean checkout on `c5da5b9` (run 49). On `c5f6d5f` it was
+  stopped during the top's sign-off (run 53), after the partition's `SIGNOFF PASS`.
+- The post-route repair stage (`flow/top/eco.tcl`) reads sign-off's parasitics, but the resizer
+  estimates the nets it changes from wire load models, and with many buffers the antenna
+  repair's guides were congested and detailed routing stopped (DRT-0352). Its runs are recorded
+  in runs/011; it is not part of the top's build.
 - The top's DRC runs the kit's main rules only. The extra rules are left out at the top, as at a
   release, since two of their parts ran for almost three hours there without ending (runs/010).
-- `make signoff` has not run as one target from a clean checkout. The runs of runs/011 ran its
-  steps on flow variants of their own, from the committed scripts. Its steps share the
-  partition's edit stage, the views of both levels, the top's copies and the hand-off SDCs, which
-  are made again only when the content of their inputs changed (recorded in `build/stamps/`).
-  The flow's own stages still go by file dates, so after a new checkout they are made again.
 - The antennas that the flow places beside the partitions' inputs are not seen by sign-off, and
   the stricter antenna deck was not run on the top's GDS. Links between partitions get no diode.
 - `hresetn` must rise within 3 ns after a rising `hclk` edge (`doc/interface.rst`); the AHB
@@ -90,7 +93,12 @@ with its figure. Beyond them:
 - The bench's guarded assertions in the partition can fire on random start values before reset
   has acted; the bench gives every reset an edge at power-up, which another bench must also do.
 - `make image-stripe-routed` uses `pngquant`, which this machine lacks; the pictures of runs/011
-  were reduced with ImageMagick alone.
+  and runs/012 were reduced with ImageMagick alone.
+
+## Release
+
+Release 1.0 has not been made: the top is not signed off, so `signoff run --release` was not run
+at either level, and no commit is named as the release.
 
 ## Layout of the repository
 
@@ -134,8 +142,11 @@ chain at both levels, the four-state simulation, the edge bank test, flat timing
 tree across the hierarchy, and the top's floorplan check) and the hand-off views of the block
 (`make handoff`: GDS, LEF, Liberty at three corners, netlist, SPEF and one SDC for each mode,
 with the partition's views, in `build/handoff/`; the integration notes are
-`doc/integration.rst`). Each step runs even when an earlier one fails. The drop maps in `runs/`
-are drawn by `scripts/drop_map.py` from a sign-off folder. Other targets: `make finish-stripe`,
+`doc/integration.rst`). Each step runs even when an earlier one fails. `SIGNOFF_CORES` (12 by
+default) sets each sign-off run's cores and `SIGNOFF_ARGS` adds arguments such as `--record`.
+From a clean checkout on 15 cores at 6 cores a step, it took 96 minutes (run 49). The drop maps
+in `runs/` are drawn by `scripts/drop_map.py` from a sign-off folder, and
+`scripts/tap_currents.py` gives each supply tap's current from one. Other targets: `make finish-stripe`,
 `make eco-stripe` (the edits on the routed partition, which its sign-off reads), `make
 abstract-stripe` (partition views for the top, one corner a session;
 `STRIPE_ABSTRACT_SOURCE=6_final` takes them from the edited routed partition), `make top-place`,
