@@ -27,7 +27,7 @@ scan ports all have port buffers. Its misses, all in `signoff/pending`, are setu
 the trace merge, hold -0.248 ns at the pixel inputs and -0.156 ns on the configuration bus's scan
 path, 14 antenna nets, a typical-corner clock slew of 163 ps at five JTAG registers, one Metal2
 spacing violation, and 296 TopVia2 spacing violations at the east ring side. The last has a fix
-in `flow/top/channel_straps.tcl` (commit after `c5f6d5f`) that no layout has been built with.
+in `flow/top/channel_straps.tcl` (commit `4a7c38f`) that no layout has been built with.
 Flat clk skew was last measured on run 47 (1.043 ns against 0.7 ns) and not on run 51. Figures
 come from commit `c5f6d5f`, whose scripts built runs 51 to 53, and from the runs named in the last
 column (records in `runs/`, table in `runs/index.rst`).
