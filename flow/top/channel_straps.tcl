@@ -15,6 +15,17 @@ set tm2 [$tech findLayer TopMetal2]
 set clearance [expr {round(2.2 * $dbu)}]
 set spacing [expr {round(1.64 * $dbu)}]
 
+# a net's special wires on one layer, vias left out
+proc layer_shapes {net layer} {
+  set shapes {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $layer} { lappend shapes $box }
+    }
+  }
+  return $shapes
+}
+
 # the gaps between partitions, west to east, and the margin east of the last one
 set partitions {}
 foreach inst [$block getInsts] {
@@ -36,12 +47,9 @@ set vss [$block findNet VSS]
 foreach net [list $vdd $vss] {
   set name [$net getName]
   set ring_y($name) {}
-  foreach wire [$net getSWires] {
-    foreach box [$wire getWires] {
-      if {[$box isVia] || [$box getTechLayer] ne $tm2} continue
-      if {[$box yMax] < [$core yMin] || [$box yMin] > [$core yMax]} {
-        lappend ring_y($name) [$box yMin] [$box yMax]
-      }
+  foreach box [layer_shapes $net $tm2] {
+    if {[$box yMax] < [$core yMin] || [$box yMin] > [$core yMax]} {
+      lappend ring_y($name) [$box yMin] [$box yMax]
     }
   }
   set ring_y($name) [lsort -integer $ring_y($name)]
@@ -116,19 +124,15 @@ proc channel_via {block prototype width height} {
 # a strap from its net's south ring side to its north one, with a via on every TopMetal2
 # shape of its net that it crosses
 proc draw_strap {block prototype net x0 x1 y0 y1} {
-  set tm1 [[$block getTech] findLayer TopMetal1]
-  set tm2 [[$block getTech] findLayer TopMetal2]
+  set tech [$block getTech]
   set crossings {}
-  foreach wire [$net getSWires] {
-    foreach box [$wire getWires] {
-      if {[$box isVia] || [$box getTechLayer] ne $tm2} continue
-      if {[$box xMin] <= $x0 && [$box xMax] >= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
-        lappend crossings [list [$box yMin] [$box yMax]]
-      }
+  foreach box [layer_shapes $net [$tech findLayer TopMetal2]] {
+    if {[$box xMin] <= $x0 && [$box xMax] >= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      lappend crossings [list [$box yMin] [$box yMax]]
     }
   }
   set wire [odb::dbSWire_create $net ROUTED]
-  odb::dbSBox_create $wire $tm1 $x0 $y0 $x1 $y1 STRIPE
+  odb::dbSBox_create $wire [$tech findLayer TopMetal1] $x0 $y0 $x1 $y1 STRIPE
   set x [expr {($x0 + $x1) / 2}]
   foreach crossing $crossings {
     lassign $crossing bottom top
@@ -136,15 +140,11 @@ proc draw_strap {block prototype net x0 x1 y0 y1} {
     odb::dbSBox_create $wire $via $x [expr {($bottom + $top) / 2}] STRIPE
   }
   # the core straps' stack, with its Metal5 patch, on each rail of the net under the strap
-  set metal1 [[$block getTech] findLayer Metal1]
-  set metal5 [[$block getTech] findLayer Metal5]
+  set metal5 [$tech findLayer Metal5]
   set rails {}
-  foreach other [$net getSWires] {
-    foreach box [$other getWires] {
-      if {[$box isVia] || [$box getTechLayer] ne $metal1} continue
-      if {[$box xMin] < $x && [$box xMax] > $x && [$box yMin] > $y0 && [$box yMax] < $y1} {
-        lappend rails [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
+  foreach box [layer_shapes $net [$tech findLayer Metal1]] {
+    if {[$box xMin] < $x && [$box xMax] > $x && [$box yMin] > $y0 && [$box yMax] < $y1} {
+      lappend rails [expr {([$box yMin] + [$box yMax]) / 2}]
     }
   }
   foreach y $rails {
@@ -192,12 +192,9 @@ foreach strap $drawn {
 foreach strap $drawn {
   lassign $strap net x0 x1
   set other [expr {$net eq $vdd ? $vss : $vdd}]
-  foreach wire [$other getSWires] {
-    foreach box [$wire getWires] {
-      if {[$box isVia] || [$box getTechLayer] ne $tm1} continue
-      if {[$box xMax] + $spacing > $x0 && [$box xMin] - $spacing < $x1} {
-        error "channel straps: [$net getName] strap at [expr {$x0 / double($dbu)}] um is too close to [$other getName] at [expr {[$box xMin] / double($dbu)}] um"
-      }
+  foreach box [layer_shapes $other $tm1] {
+    if {[$box xMax] + $spacing > $x0 && [$box xMin] - $spacing < $x1} {
+      error "channel straps: [$net getName] strap at [expr {$x0 / double($dbu)}] um is too close to [$other getName] at [expr {[$box xMin] / double($dbu)}] um"
     }
   }
 }

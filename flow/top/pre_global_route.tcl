@@ -12,4 +12,3 @@ if {[info commands ::tex_global_route] eq ""} {
     ::tex_global_route {*}$args
   }
 }
-
