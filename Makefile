@@ -139,7 +139,7 @@ signoff:
 checks:
 	status=0; \
 	python3 tests/scan_shift.py stripe $(STRIPE_ECO_RESULTS)/6_final.v || status=1; \
-	python3 tests/scan_shift.py top $(TOP_RESULTS)/6_final.v $(STRIPE_ECO_RESULTS)/6_final.v || status=1; \
+	python3 tests/scan_shift.py top $(TOP_ECO_RESULTS)/6_final.v $(STRIPE_ECO_RESULTS)/6_final.v || status=1; \
 	tests/four_state.sh || status=1; \
 	tests/edge_bank.sh || status=1; \
 	scripts/flat_timing.sh || status=1; \

@@ -6,9 +6,13 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   STRIPE_VIEWS=$(CURDIR)/$(STRIPE_VIEWS) \
   NUM_CORES=$(TOP_CORES)
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/tex_top/base
+TOP_ECO = $(TOP_ORFS) FLOW_VARIANT=eco
+TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/tex_top/eco
+# the routed top before its post-route repair, laid out as sign-off reads a top
+TOP_ROUTE = $(TOP_WORK)/route
 
-.PHONY: top-synth top-early top-floorplan top-place top-image top-finish top-abstract signoff-top \
-  handoff top-clean top-synth-flow top-place-flow top-finish-flow
+.PHONY: top-synth top-early top-floorplan top-place top-image top-route top-eco-parasitics top-eco \
+  top-finish top-abstract signoff-top handoff top-clean top-synth-flow top-place-flow top-finish-flow
 
 # The top's flow goes by dates and does not see from which stage of the partition its views come.
 # When that stage changes, the views are made newer than the top's results.
@@ -46,25 +50,63 @@ $(STAMPS)/top-place: $(STAMPS)/top-place.sha256 $(call force_if_missing,$(TOP_WO
 
 top-finish-flow: top-place
 	$(TOP_ORFS) finish
-top-finish: $(STAMPS)/top-finish
-$(STAMPS)/top-finish.sha256: top-finish-flow
+top-route: $(STAMPS)/top-route
+$(STAMPS)/top-route.sha256: top-finish-flow
 	@+$(STAMP) $@ $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds
+$(STAMPS)/top-route: $(STAMPS)/top-route.sha256 \
+  $(call force_if_missing,$(TOP_ROUTE)/tex_top.final.odb $(TOP_ROUTE)/tex_top.final.gds)
+	mkdir -p $(TOP_ROUTE)
+	cp -p $(TOP_RESULTS)/6_final.odb $(TOP_ROUTE)/tex_top.final.odb
+	cp -p $(TOP_RESULTS)/6_final.gds $(TOP_ROUTE)/tex_top.final.gds
+	cp -p $(TOP_WORK)/tex_top.synth.v $(TOP_ROUTE)/tex_top.synth.v
+	touch $@
+
+# Post-route repair on sign-off's parasitics of the routed top, as the variant eco. Sign-off's
+# extraction is run alone here, in a folder of its own.
+TOP_ECO_PARASITICS = $(TOP_WORK)/eco_parasitics
+top-eco-parasitics: $(STAMPS)/top-eco-parasitics
+$(STAMPS)/top-eco-parasitics.sha256: top-route
+	@+$(STAMP) $@ signoff/tex_top.toml signoff/tex_top.limits.toml design.json \
+	  $(addprefix $(TOP_ROUTE)/tex_top,.final.odb .final.gds .synth.v) $(STRIPE_VIEW_FILES) \
+	  -- STRIPE_VIEWS=$(STRIPE_VIEWS) $(TOOL_SETTINGS)
+$(STAMPS)/top-eco-parasitics: $(STAMPS)/top-eco-parasitics.sha256
+	$(SIGNOFF) signoff/tex_top.toml -D top=$(TOP_ROUTE) -D stripe=$(STRIPE_VIEWS) \
+	  --only parasitics --out $(TOP_ECO_PARASITICS)
+	touch $@
+
+TOP_ECO_PRODUCTS = $(addprefix $(TOP_ECO_RESULTS)/,6_final.odb 6_final.sdc 6_final.v 6_final.spef 6_final.gds)
+top-eco: $(STAMPS)/top-eco
+$(STAMPS)/top-eco.sha256: top-eco-parasitics
+	@+$(STAMP) $@ flow/top/eco.tcl flow/top/pre_detail_route.tcl flow/top/config.mk \
+	  flow/top/layer_rc.tcl flow/top/fastroute.tcl $(wildcard constraints/tex_top/*.sdc) \
+	  $(TOP_RESULTS)/6_final.odb $(STAMPS)/top-eco-parasitics.sha256 \
+	  -- STRIPE_VIEWS=$(STRIPE_VIEWS) $(TOOL_SETTINGS)
+$(STAMPS)/top-eco: $(STAMPS)/top-eco.sha256 $(call force_if_missing,$(TOP_ECO_PRODUCTS))
+	$(TOP_ECO) CORNERS="slow typ fast" TEX_ECO_SOURCE=base \
+	  TEX_SIGNOFF_PARASITICS=$(CURDIR)/$(TOP_ECO_PARASITICS)/parasitics \
+	  RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	$(TOP_ECO) SKIP_REPORT_METRICS=1 do-6_report do-gds
+	touch $@
+
+top-finish: $(STAMPS)/top-finish
+$(STAMPS)/top-finish.sha256: top-eco
+	@+$(STAMP) $@ $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds
 $(STAMPS)/top-finish: $(STAMPS)/top-finish.sha256 \
   $(call force_if_missing,$(TOP_WORK)/tex_top.final.odb $(TOP_WORK)/tex_top.final.gds)
-	cp -p $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/tex_top.final.odb
-	cp -p $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/tex_top.final.gds
+	cp -p $(TOP_ECO_RESULTS)/6_final.odb $(TOP_WORK)/tex_top.final.odb
+	cp -p $(TOP_ECO_RESULTS)/6_final.gds $(TOP_WORK)/tex_top.final.gds
 	touch $@
 
 # the block's own timing views
-TOP_VIEW_FILES = $(addprefix $(TOP_RESULTS)/,tex_top.lef tex_top_slow.lib tex_top_typ.lib \
+TOP_VIEW_FILES = $(addprefix $(TOP_ECO_RESULTS)/,tex_top.lef tex_top_slow.lib tex_top_typ.lib \
   tex_top_fast.lib)
 top-abstract: $(STAMPS)/top-abstract
 $(STAMPS)/top-abstract.sha256: top-finish
 	@+$(STAMP) $@ flow/abstract.tcl flow/top/config.mk flow/top/layer_rc.tcl \
-	  $(addprefix $(TOP_RESULTS)/6_final,.odb .sdc .spef) $(STRIPE_VIEW_FILES) \
+	  $(addprefix $(TOP_ECO_RESULTS)/6_final,.odb .sdc .spef) $(STRIPE_VIEW_FILES) \
 	  -- STRIPE_VIEWS=$(STRIPE_VIEWS) $(TOOL_SETTINGS)
 $(STAMPS)/top-abstract: $(STAMPS)/top-abstract.sha256 $(call force_if_missing,$(TOP_VIEW_FILES))
-	$(call abstract_views,$(TOP_ORFS),6_final)
+	$(call abstract_views,$(TOP_ECO),6_final)
 	touch $@
 
 signoff-top: top-finish
@@ -81,12 +123,12 @@ TOP_SPEF = $(foreach corner,slow typ fast,build/signoff/tex_top/parasitics/$(cor
 handoff: $(STAMPS)/handoff-views $(STAMPS)/handoff-sdc
 
 $(STAMPS)/handoff-views.sha256: top-abstract
-	@+$(STAMP) $@ $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_VIEW_FILES) $(TOP_SPEF) \
+	@+$(STAMP) $@ $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.v $(TOP_VIEW_FILES) $(TOP_SPEF) \
 	  $(STRIPE_VIEW_FILES) $(STRIPE_VIEWS)/6_final.gds $(STRIPE_VIEWS)/6_final.v
 $(STAMPS)/handoff-views: $(STAMPS)/handoff-views.sha256 $(call force_if_missing,$(HANDOFF_VIEWS))
 	mkdir -p $(HANDOFF)
-	cp -p $(TOP_RESULTS)/6_final.gds $(HANDOFF)/tex_top.gds
-	cp -p $(TOP_RESULTS)/6_final.v $(HANDOFF)/tex_top.v
+	cp -p $(TOP_ECO_RESULTS)/6_final.gds $(HANDOFF)/tex_top.gds
+	cp -p $(TOP_ECO_RESULTS)/6_final.v $(HANDOFF)/tex_top.v
 	cp -p $(TOP_VIEW_FILES) $(HANDOFF)/
 	for corner in slow typ fast; do \
 	  cp -p build/signoff/tex_top/parasitics/$${corner}_*.spef $(HANDOFF)/tex_top_$$corner.spef || exit 1; \
@@ -98,12 +140,12 @@ $(STAMPS)/handoff-views: $(STAMPS)/handoff-views.sha256 $(call force_if_missing,
 
 $(STAMPS)/handoff-sdc.sha256: top-finish
 	@+$(STAMP) $@ flow/handoff_sdc.tcl flow/top/config.mk $(wildcard constraints/tex_top/*.sdc) \
-	  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(STRIPE_VIEW_FILES) \
+	  $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef $(STRIPE_VIEW_FILES) \
 	  -- STRIPE_VIEWS=$(STRIPE_VIEWS) $(TOOL_SETTINGS)
 $(STAMPS)/handoff-sdc: $(STAMPS)/handoff-sdc.sha256 $(call force_if_missing,$(HANDOFF_SDC))
 	mkdir -p $(HANDOFF)
 	for mode in func shift mbist; do \
-	  $(TOP_ORFS) TEX_MODE=$$mode TEX_HANDOFF=$(CURDIR)/$(HANDOFF) \
+	  $(TOP_ECO) TEX_MODE=$$mode TEX_HANDOFF=$(CURDIR)/$(HANDOFF) \
 	    RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$mode run || exit 1; \
 	done
 	touch $@

@@ -1,21 +1,26 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set_thread_count $::env(NUM_CORES)
 
-# routed top with sign-off's parasitics
+# routed top with sign-off's parasitics, one SPEF for each corner
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set routed_results [file join [file dirname $::env(RESULTS_DIR)] $::env(TEX_ECO_SOURCE)]
 read_db $routed_results/6_final.odb
-read_sdc $routed_results/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(FASTROUTE_TCL)
-foreach corner {slow fast} {
+foreach corner $::env(CORNERS) {
   set spef [glob -nocomplain $::env(TEX_SIGNOFF_PARASITICS)/${corner}_*.spef]
   if {[llength $spef] != 1} {
     utl::error FLW 960 "expected one $corner SPEF in $::env(TEX_SIGNOFF_PARASITICS), found [llength $spef]"
   }
   read_spef -corner $corner [lindex $spef 0]
 }
+
+# Port budgets count from the registers' mean clock arrival, so the constraints are read on the
+# extracted tree, as sign-off reads them.
+set ::clock_tree_built 1
+source $::env(TEX_ROOT)/constraints/tex_top/flow.sdc
+source $::env(TEX_ROOT)/constraints/tex_top/crossings.sdc
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -23,112 +28,317 @@ report_check_types -max_slew -max_capacitance -violators -digits 3
 
 set ::block [ord::get_db_block]
 set block $::block
-remove_fillers
-set routed {}
-foreach inst [$block getInsts] {
-  dict set routed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+set dbu [$block getDbUnitsPerMicron]
+
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]
 }
 
-# The reset trees and scan_mode keep their own buffering (reset_tree.tcl), so repair leaves them.
-set held 0
-foreach inst [$block getInsts] {
-  if {![regexp {^(reset_tree|scan_mode_tree)_|^scan_mode_input$} [$inst getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+proc eco_name {prefix object} {
+  return ${prefix}_[string trim [regsub -all {[^A-Za-z0-9]+} $object _] _]
+}
+
+proc placement_snapshot {} {
+  set snapshot {}
+  foreach inst [$::block getInsts] {
+    dict set snapshot [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $snapshot
+}
+
+remove_fillers
+set routed [placement_snapshot]
+# antennas on the routed wires, before any cell moves off them
+set antenna_report $::env(REPORTS_DIR)/6_eco_antennas_before.log
+check_antennas -report_file $antenna_report
+
+# The reset trees and scan_mode keep their own buffering (reset_tree.tcl), and the nets of input
+# ports are left so that a hold delay cell goes after the port's buffer and not on the port's
+# own wire. Repair leaves both; routing releases them (pre_detail_route.tcl).
+proc hold_nets {} {
+  set held 0
+  foreach inst [$::block getInsts] {
+    if {![regexp {^(reset_tree|scan_mode_tree)_|^scan_mode_input$} [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        incr held
+      }
+    }
+  }
+  foreach port [$::block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] eq "INPUT" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
       $net setDoNotTouch 1
       incr held
     }
   }
+  puts "nets held from repair: $held"
 }
-puts "reset and scan_mode nets held from repair: $held"
 
-# weak drivers of long wires
-# Repair's rebuffering fails on the trace output paths (RSZ-0075), and it estimates the nets it
-# changes from wire load models (EST-0027). Every driver over 1 ns of slew on a failing setup
-# path, and every driver over 1.8 ns, gets a buffer beside it that takes all its loads, found
-# with the extracted wires; with more and larger buffers the antenna repair's guides congested.
-proc drive_buffer {driver master} {
-  set net [get_nets -of_objects $driver]
-  set loads [get_pins -of_objects $net -filter "direction == input"]
-  set loads [concat $loads [get_ports -quiet -of_objects $net -filter "direction == output"]]
-  if {![llength $loads]} return
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-  lassign [$inst getLocation] x y
-  set name eco_drive_$::drive_index
-  incr ::drive_index
-  insert_buffer -load_pins $loads -buffer_cell $master \
-    -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] -buffer_name $name -net_name $name
-}
-set dbu [$block getDbUnitsPerMicron]
-set ::drive_index 0
-set drivers {}
-foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output" || [get_cells -quiet -of_objects $pin] eq ""} continue
-    if {[get_property $pin slew_max] > 1.0} { dict set drivers [get_full_name $pin] $pin }
-  }
-}
-foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+# register clock pins far from their leaf buffer
+# The tree builder puts leaf buffers at the points of its H-tree, and tck's registers are few and
+# spread, so a leaf buffer stood 1,100 um from its registers and their clock pins saw 163 ps at
+# the typical corner (run 52). A leaf with a clock pin over 150 ps at the slow corner has its
+# buffer, and the tree's dummy loads beside it, moved to the centre of its registers; the
+# typical limit is 150 ps.
+set leaves {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock"] {
   set slew [get_property $pin slew_max]
-  if {$slew ne "" && $slew ne "INF" && $slew > 1.8} { dict set drivers [get_full_name $pin] $pin }
+  if {$slew eq "" || $slew eq "INF" || $slew <= 0.15} continue
+  dict set leaves [get_full_name [get_nets -of_objects $pin]] 1
 }
-dict for {name pin} $drivers {
-  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-  set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
-  if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" || [$master isBlock]} continue
-  drive_buffer $pin sg13g2_buf_8
+foreach net_name [dict keys $leaves] {
+  set net [$block findNet $net_name]
+  set registers {}
+  set others {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    } elseif {[[[$term getInst] getMaster] isSequential]} {
+      lappend registers [$term getInst]
+    } else {
+      lappend others [$term getInst]
+    }
+  }
+  set x 0
+  set y 0
+  foreach inst $registers {
+    lassign [$inst getLocation] inst_x inst_y
+    incr x [expr {$inst_x / [llength $registers]}]
+    incr y [expr {$inst_y / [llength $registers]}]
+  }
+  puts "leaf $net_name: [$driver getName] and [llength $others] dummy loads moved to [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
+  foreach inst [concat $driver $others] {
+    $inst setLocation $x $y
+  }
 }
-puts "drive buffers: $::drive_index"
 
-# hold, with the extracted wires; changed nets are estimated from the incremental route
+# antenna gates
+# Long pass-through wires end at a hold delay cell, and nets across the partition row at a
+# buffer; diodes that repair put beside them joined the net only on Metal5 (run 52). A buffer
+# gate is therefore widened and another cell gets a buffer in front of it, since the allowed
+# wire grows with the gate area. The input capacitance stands for the gate area, and the gate
+# is made 1.3 times what the worst layer's ratio asks.
+proc antenna_pins {report} {
+  set ratios {}
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
+    if {[regexp {ratio:\s+([0-9.]+)\s*$} $line -> value]} { set last $value; continue }
+    if {[regexp {Required ratio:\s+([0-9.]+) .*\(VIOLATED\)} $line -> required]} {
+      set factor [expr {$last / $required}]
+      if {![dict exists $ratios $pin] || [dict get $ratios $pin] < $factor} { dict set ratios $pin $factor }
+    } elseif {[string match *VIOLATED* $line]} {
+      utl::error FLW 962 "antenna report line not understood: $line"
+    }
+  }
+  close $channel
+  return $ratios
+}
+
+proc input_capacitance {master} {
+  get_property [lindex [get_lib_pins -of_objects [lindex [get_lib_cells $master] 0] -filter "direction == input"] 0] capacitance
+}
+
+proc mend_antennas {report skip} {
+  set buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  dict for {pin_name factor} [antenna_pins $report] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} { utl::error FLW 961 "antenna report names $pin_name, which is not a pin" }
+    set cell [get_cells -of_objects $pin]
+    if {[get_full_name $cell] in $skip} continue
+    set master [get_property $cell ref_name]
+    set needed [expr {1.3 * $factor * [input_capacitance $master]}]
+    set choice [lindex $buffers end]
+    foreach candidate $buffers {
+      if {[input_capacitance $candidate] >= $needed} { set choice $candidate; break }
+    }
+    if {$master in $buffers} {
+      puts "antenna: $pin_name at [format %.2f $factor] times the ratio, $master to $choice"
+      replace_cell $cell $choice
+    } else {
+      set name [eco_name eco_antenna $pin_name]
+      puts "antenna: $pin_name at [format %.2f $factor] times the ratio, $choice in front of $master"
+      insert_buffer -load_pins $pin -buffer_cell $choice -location [location [sta::sta_to_db_inst $cell]] \
+        -buffer_name $name -net_name $name
+    }
+  }
+}
+
+# Cells that resizing adds join no fence, and around the pass-through's fences the rows are
+# full, so hold delay cells and diodes of its inputs stood up to 250 um from their register.
+# A new cell joins the fence of a cell that it drives or is driven by.
+proc join_fences {snapshot} {
+  foreach inst [$::block getInsts] {
+    if {[dict exists $snapshot [$inst getName]] || [$inst getGroup] ne "NULL"} continue
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach other [$net getITerms] {
+        set group [[$other getInst] getGroup]
+        if {$group ne "NULL"} {
+          $group addInst $inst
+          break
+        }
+      }
+      if {[$inst getGroup] ne "NULL"} break
+    }
+  }
+}
+
+# Legalise the new, moved and resized cells around the locked rest, then route every net of a
+# changed cell again on top of the incremental global route.
+proc route_changes {snapshot} {
+  set changed {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+  check_placement -verbose
+
+  set touched {}
+  foreach inst $changed {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "cells changed [llength $changed], nets to route again [dict size $touched]"
+  source $::env(TEX_ROOT)/flow/top/pre_detail_route.tcl
+  global_route -end_incremental -allow_congestion
+  detailed_route {*}$::route_arguments
+}
+
+proc is_buffer {inst} {
+  set cell [get_lib_cells -quiet [[$inst getMaster] getName]]
+  expr {$cell ne "" && [[lindex $cell 0] is_buffer]}
+}
+
+proc is_diode {inst} {
+  expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"}
+}
+
+# The buffers and delay cells between an input port and a register pin, with the diodes on
+# their nets, or nothing where the path forks or passes other logic.
+proc input_chain {term} {
+  set cells {}
+  set net [$term getNet]
+  while {$net ne "NULL"} {
+    foreach other [$net getITerms] {
+      if {[is_diode [$other getInst]]} { lappend cells [$other getInst] }
+    }
+    if {[llength [$net getBTerms]]} { return $cells }
+    set driver NULL
+    set loads 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      } elseif {![is_diode [$other getInst]]} {
+        incr loads
+      }
+    }
+    if {$driver eq "NULL" || $loads != 1 || ![is_buffer $driver] || [$driver getGroup] ne "NULL"} { return {} }
+    lappend cells $driver
+    set net NULL
+    foreach other [$driver getITerms] {
+      if {[$other isInputSignal]} { set net [$other getNet] }
+    }
+  }
+  return {}
+}
+
+# fenced registers' input paths
+# The pass-through's first stage stands in a fence by its ports, and the port buffers and hold
+# delay cells of its inputs were left outside it, up to 250 um away, where their wires broke the
+# antenna rule (run 52). They are moved into their register's fence, to the point nearest their
+# port, so that the port's own wire stays short. Only ports within 60 um of the fence count: a
+# scan chain that enters a fence runs from a port across the die.
+proc fence_point {group port} {
+  set fence [lindex [[$group getRegion] getBoundaries] 0]
+  set box [$port getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$fence xMin]), [$fence xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$fence yMin]), [$fence yMax] - 4 * $::dbu)}]
+  set distance [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+  list $x $y $distance
+}
+
+set chained {}
+foreach group [$block getGroups] {
+  foreach register [$group getInsts] {
+    foreach term [$register getITerms] {
+      if {![$term isInputSignal] || [$term getNet] eq "NULL" || [[$term getNet] getSigType] ne "SIGNAL"} continue
+      set cells [input_chain $term]
+      if {![llength $cells]} continue
+      set port [lindex [[[[lindex $cells end] findITerm A] getNet] getBTerms] 0]
+      lassign [fence_point $group $port] x y distance
+      if {$distance > 60 * $dbu} continue
+      foreach inst $cells {
+        $group addInst $inst
+        $inst setLocation $x $y
+        lappend chained [$inst getName]
+      }
+    }
+  }
+}
+puts "cells moved into fences: [llength $chained]"
+
+mend_antennas $antenna_report $chained
+join_fences $routed
+
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.03
 
-# legalise new, moved and resized cells around the locked rest
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $routed $name] && [dict get $routed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-  } else {
-    lappend changed $inst
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
-check_placement -verbose
+hold_nets
 
-# route every net of a changed cell again
-set touched {}
-foreach inst $changed {
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "cells changed [llength $changed], nets to route again [dict size $touched]"
-source [file join [file dirname [info script]] pre_detail_route.tcl]
-global_route -end_incremental -allow_congestion
+# Setup and hold at every corner; changed nets are estimated from the incremental route. Setup
+# takes the flow's margin of 0.2 ns: with 0.05 ns, the trace merge path that repair brought to
+# +0.10 ns read -0.07 ns after one route of run 51's edits and +0.11 ns after another (run 55).
+# Buffer removal is left out: on run 56 it crashed the resizer (signal 11 in stitchTrees).
+repair_timing -setup -setup_margin 0.2 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.05
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+join_fences $routed
 
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/6_eco_maze.log -drc_report_iter_step 5 -verbose 1]
-detailed_route {*}$route_arguments
-# one round of antenna repair
-if {[check_antennas]} {
-  repair_antennas
-  detailed_route {*}$route_arguments
-}
+  -output_maze $::env(RESULTS_DIR)/6_eco_maze.log -drc_report_iter_step 5 -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+route_changes $routed
+
+# second round on the new route: the wires that were moved or shortened are extracted again for
+# hold, and the antennas checked on the new wires
+set rerouted [placement_snapshot]
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas_routed.log
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_eco.spef
+read_spef $::env(RESULTS_DIR)/6_eco.spef
+global_route -start_incremental
+hold_nets
+repair_timing -hold -hold_margin 0.05
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+source $::env(TEX_ROOT)/flow/top/pre_detail_route.tcl
+mend_antennas $::env(REPORTS_DIR)/6_eco_antennas_routed.log {}
+join_fences $rerouted
+route_changes $rerouted
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $routed_results/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
