@@ -98,24 +98,24 @@ drop figures hold only when the parent connects all twelve.
    N3   4,101.6   north
    ===  ========  ==============
 
-At the power virus the block draws 256.34 mW (run 52), 213.6 mA a rail, with
+At the power virus the block draws 256.07 mW (run 58), 213.4 mA a rail, with
 the SRAM accesses that the workload does not make added as Koyukuk-TEX
 Specification, section SRAM duty and power virus, derives. The current of
 each tap below is the current that leaves its source square in sign-off's
-solution (``scripts/tap_currents.py`` on run 52), which sums to the rail's
+solution (``scripts/tap_currents.py`` on run 58), which sums to the rail's
 current. The parent sizes its feed for 1.25 times these currents.
 
-.. table:: Tap currents at the power virus (run 52)
+.. table:: Tap currents at the power virus (run 58)
 
    ===  ===========  ===========
    Tap  VDD (mA)     VSS (mA)
    ===  ===========  ===========
-   S1   34.27        35.98
-   S2   32.52        27.09
-   S3   29.58        20.82
-   N1   37.45        41.90
-   N2   38.97        41.56
-   N3   40.82        46.28
+   S1   34.26        34.23
+   S2   32.51        28.85
+   S3   29.58        30.34
+   N1   37.42        38.78
+   N2   38.85        38.45
+   N3   40.77        42.76
    ===  ===========  ===========
 
 Drop left to the parent
@@ -130,10 +130,10 @@ section IR drop). The parent may add, at 1.25 times the power:
 
 .. code-block:: text
 
-   VDD   24 mV - 1.25 x (10.18 mV + 0.84 mV) = 10.2 mV
-   VSS   24 mV - 1.25 x (11.47 mV + 1.92 mV) = 7.3 mV
+   VDD   24 mV - 1.25 x (10.17 mV + 0.84 mV) = 10.2 mV
+   VSS   24 mV - 1.25 x (10.27 mV + 1.92 mV) = 8.8 mV
 
-The top's figures are from run 52 and the partition's from run 43. Both
+The top's figures are from run 58 and the partition's from run 43. Both
 levels are within their shares. The two worst drops
 need not lie in one place, so their sum keeps the parent's figure on the safe
 side. The block's two limits make up the whole
@@ -158,28 +158,27 @@ column (Koyukuk-TEX Specification, section Clock tree).
    ===============================  ======  ==================
    Figure                           Corner  Value
    ===============================  ======  ==================
-   ``clk`` mean register arrival    slow    2.886 ns (run 47)
-   ``clk`` mean register arrival    fast    1.275 ns (run 47)
-   ``clk`` insertion delay, flat    slow    3.351 ns (run 47)
-   ``clk`` insertion delay, flat    fast    1.460 ns (run 47)
-   ``clk`` skew, flat               slow    1.043 ns (run 47)
-   ``clk`` skew, flat               fast    0.386 ns (run 47)
-   ``hclk`` mean register arrival   slow    0.576 ns (run 47)
-   ``hclk`` mean register arrival   fast    0.236 ns (run 47)
-   ``tck`` mean register arrival    slow    0.883 ns (run 47)
-   ``tck`` mean register arrival    fast    0.378 ns (run 47)
+   ``clk`` mean register arrival    slow    3.074 ns (run 58)
+   ``clk`` mean register arrival    fast    1.361 ns (run 58)
+   ``clk`` insertion delay, flat    slow    3.621 ns (run 59)
+   ``clk`` insertion delay, flat    fast    1.633 ns (run 59)
+   ``clk`` skew, flat               slow    0.929 ns (run 59)
+   ``clk`` skew, flat               fast    0.385 ns (run 59)
+   ``hclk`` mean register arrival   slow    0.634 ns (run 58)
+   ``hclk`` mean register arrival   fast    0.256 ns (run 58)
+   ``tck`` mean register arrival    slow    0.869 ns (run 58)
+   ``tck`` mean register arrival    fast    0.375 ns (run 58)
    ===============================  ======  ==================
 
-The mean register arrivals are the top's own registers, from its sign-off run.
+The mean register arrivals are those of the top's port registers, from its sign-off run.
 The flat figures cover every register and SRAM clock pin of the top and the
 four partitions, against limits of 5.1 ns for the insertion delay and 0.7 ns
 for the skew (Koyukuk-TEX Timing, section Clock skew and insertion delay).
 The skew limit is the block's own, from its ``clk`` pin to its sinks, and
 the parent has no share in it. At the slow corner the block misses it: the
-partitions' registers arrive 2.629 to 3.085 ns on average (run 47). The flow
-balanced the partitions' clock pins with the trunk wires estimated from
-placement, and after routing the pins arrive between 1.095 and 1.545 ns
-(runs/011).
+partitions' registers arrive 3.013 to 3.354 ns on average and their clock
+pins 1.479 to 1.821 ns after the ``clk`` pin, and the top's own registers
+spread over 0.814 ns (run 59, runs/013).
 
 Every port budget counts from the mean arrival of its clock at the block's
 registers, and the hand-off SDC carries that reference. The parent's
@@ -364,24 +363,21 @@ that it reports.
                ``tex_stripe_*.lib``
    ==========  ===========================  ==================================================
 
-The views come from the routed top of run 47 and the partition of run 35,
-with the SPEF of the top's sign-off run 48, built from the scripts of commit
-``06a4cef``. Views written before the present floorplan, power
-grid, clock regions and reset trees, those of run 32 (runs/010) among them,
-do not match the block described here.
+The views last built come from the routed top of run 47 and the partition of
+run 35, with the SPEF of the top's sign-off run 48, built from the scripts of
+commit ``06a4cef``. They predate the post-route repair stage and the
+signed-off top of run 58, and do not match the block described here; ``make
+handoff`` builds them again from the repaired top.
 
 Not checked
 ===========
 
-- The top is not signed off. Its whole sign-off run 52 leaves the misses
-  listed in ``signoff/pending``: setup in the trace merge, hold at the pixel
-  inputs and on the configuration bus's scan path, 14 antenna nets, a
-  typical-corner clock slew at five JTAG registers, one Metal2 spacing
-  violation and TopVia2 spacing at the east ring side. The flat clock skew
-  was 1.043 ns against 0.7 ns at the slow corner on run 47 and was not
-  measured on run 51. The partition is signed off (run 43).
+- Both levels are signed off (runs 43 and 58), but two of the block's own
+  checks miss: the flat ``clk`` skew (0.929 ns against 0.7 ns at the slow
+  corner) and, in flat timing of the shift mode, ``rst_n`` into the
+  partitions' reset trees (-0.948 ns against its 7 ns limit, run 59).
 - The hand-off views in ``build/handoff`` come from whichever databases
-  ``make handoff`` last built; the tap currents and drops above are run 52's.
+  ``make handoff`` last built; the tap currents and drops above are run 58's.
 - Sign-off judges static drop only. Current density in the taps, the ring
   and the straps is not checked.
 - The Liberty views are not compared with the layout's timing. They are

@@ -921,9 +921,16 @@ the top, each judged by sign-off's drop at the windowed power virus, were:
      - 0.848%
      - -0.105 ns
      - runs/012, runs 50 and 52
+   * - east margin strap stopped 1.64 um short of the ring side
+     - 0.956%
+     - 0.856%
+     - 0.848%
+     - +0.123 ns
+     - runs/013, runs 56 and 58
 
 The straps' setup figures come from whole rebuilds with other changes
-(runs/012), so the setup column is not the effect of the straps alone.
+(runs/012 and runs/013, the last with the post-route repair), so the setup
+column is not the effect of the straps alone.
 
 SRAM duty and power virus
 -------------------------

@@ -551,3 +551,73 @@ corners. DRC is the router's count, or the kit's deck in a sign-off run.
      -
      -
      - 012_channel_straps_clock_regions
+   * - 54
+     - both
+     - flat timing on run 52 with the partition of run 43
+     - -0.105 (flat func), -0.985 (flat shift)
+     -
+     - -0.215
+     -
+     -
+     -
+     - 013_post_route_repair
+   * - 55
+     - ``tex_top``
+     - five trials of the post-route repair stage on run 51
+     - +0.112 (sign-off checks, trial 5)
+     -
+     - +0.037
+     -
+     - 0 antenna nets (trial 5)
+     -
+     - 013_post_route_repair
+   * - 56
+     - ``tex_top``
+     - GDS, east margin strap kept off the ring side
+     - +0.33 (flow)
+     -
+     - -0.39 (flow)
+     -
+     - 1 (router)
+     - 500,564
+     - 013_post_route_repair
+   * - 57
+     - ``tex_top``
+     - post-route repair on run 56 (``flow/top/eco.tcl``)
+     - +0.126 (stage, sign-off parasitics)
+     -
+     - +0.063 (stage)
+     -
+     - 0 (router)
+     -
+     - 013_post_route_repair
+   * - 58
+     - ``tex_top``
+     - whole sign-off run on run 57: ``SIGNOFF PASS``
+     - +0.123
+     - 0
+     - +0.049
+     -
+     - clean (main rules)
+     - 501,030
+     - 013_post_route_repair
+   * - 59
+     - both
+     - flat timing on run 58 with the partition of run 43, scan shift, floorplan check
+     - +0.120 (flat func), -0.948 (flat shift)
+     -
+     - +0.030
+     -
+     -
+     -
+     - 013_post_route_repair
+   * - 60
+     - both
+     - ``signoff run --release``: ``SIGNOFF PASS`` at both levels
+     - +0.123 (top), +0.182 (partition)
+     -
+     - +0.049, +0.030
+     -
+     - clean
+     -
+     - 013_post_route_repair

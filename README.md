@@ -8,51 +8,48 @@ copies of the stripe partition `tex_stripe` (128 wells wide each) and 18 SRAMs i
 specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, and the review
 of the plan is `doc/design_review.rst`.
 
-![Routed top level](runs/tex_top_routed_run51.png)
+![Routed top level](runs/tex_top_routed_run58.png)
 
-The picture shows the routed top level (run 51, runs/012): the west column with the AHB bridge,
-JTAG and configuration logic, the four partitions with their 38.88 um channels and the wide
-TopMetal1 straps in them, the north strip, and the south strip with the two trace FIFO memories
-and the pass-through's pins in the gap between them. The routed partition is
+The picture shows the signed-off top level (run 58, runs/013): the west column with the AHB
+bridge, JTAG and configuration logic, the four partitions with their 38.88 um channels and the
+wide TopMetal1 straps in them, the north strip, and the south strip with the two trace FIFO
+memories and the pass-through's pins in the gap between them. The routed partition is
 `runs/tex_stripe_routed_run35.png`.
 
 ## Status
 
-The block is not signed off, and release 1.0 has not been made. The partition is signed off:
-its whole sign-off run 43 ends `SIGNOFF PASS` with the windowed power virus, and `make signoff`
-from a clean checkout gave the same verdict twice (runs 49 and 53). The top's last whole run,
-run 52 on the route of run 51, ends `SIGNOFF FAIL` with 23 checks passed, LVS and the level
-check among them. Its static drop now meets the limit (0.956% on VSS against 1.2%), and its
-scan ports all have port buffers. Its misses, all in `signoff/pending`, are setup -0.105 ns in
-the trace merge, hold -0.248 ns at the pixel inputs and -0.156 ns on the configuration bus's scan
-path, 14 antenna nets, a typical-corner clock slew of 163 ps at five JTAG registers, one Metal2
-spacing violation, and 296 TopVia2 spacing violations at the east ring side. The last has a fix
-in `flow/top/channel_straps.tcl` (commit `4a7c38f`) that no layout has been built with.
-Flat clk skew was last measured on run 47 (1.043 ns against 0.7 ns) and not on run 51. Figures
-come from commit `c5f6d5f`, whose scripts built runs 51 to 53, and from the runs named in the last
-column (records in `runs/`, table in `runs/index.rst`).
+Both levels are signed off. The partition's whole sign-off run 43 ends `SIGNOFF PASS` with the
+windowed power virus, and `make signoff` from a clean checkout gave the same verdict twice (runs
+49 and 53). The top's whole sign-off run 58, on the route of run 56 after the post-route repair
+stage (run 57), ends `SIGNOFF PASS` with 30 checks passed, and `signoff run --release` passes at
+both levels (run 60). `signoff/pending` is empty. Two of the block's own checks still miss:
+the flat clk skew is 0.929 ns against 0.7 ns at the slow corner, and in flat timing of the shift
+mode `rst_n` misses its 7 ns limit by 0.948 ns inside the partitions (run 59). Release 1.0 has not
+been made (see Release). Figures come from commit `a4b12ec`, whose scripts built runs 56 to 58,
+and from the runs named in the last column (records in `runs/`, table in `runs/index.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk period, partition | 7.407 ns | setup +0.182 ns, hold +0.030 ns | sign-off, run 43 (runs/011), again in runs 49 and 53 |
-| clk period, top | 7.407 ns | setup -0.105 ns (trace merge), hold -0.248 ns at the slow corner (pixel inputs), -0.156 ns at the typical (configuration bus scan path) | sign-off, run 52 (runs/012) |
+| clk period, partition | 7.407 ns | setup +0.182 ns, hold +0.030 ns | sign-off, run 43 (runs/011), again in runs 49, 53 and 60 |
+| clk period, top | 7.407 ns | setup +0.123 ns (trace merge), hold +0.049 ns (fast, pass-through input) | sign-off, run 58 (runs/013) |
 | throughput (`bench_wells_per_kcycle`) | at least 356 | 501 | bench workload, 8 lanes |
 | lanes | 6 to 8 | 8 | runs/001 |
 | partition cells (planned 17,000, ceiling 34,000) | 51,000 at synthesis | 19,473 at synthesis | sign-off, run 43 |
-| power virus, windowed to the busy frames | | partition 47.32 mW, top 256.34 mW | sign-off, runs 43 and 52 |
+| power virus, windowed to the busy frames | | partition 47.32 mW, top 256.07 mW | sign-off, runs 43 and 58 |
 | partition static drop | 0.4% | 0.160% (1.92 mV) on VSS, 0.070% on VDD | sign-off, run 43; map `runs/tex_stripe_drop_run43.png` |
-| top static drop | 1.2% | VSS 0.956% (11.5 mV), VDD 0.848% (10.2 mV) | sign-off, run 52; map `runs/tex_top_drop_run52.png` |
-| drop summed at 1.25 times the power | 2% | VSS 1.40%, VDD 1.15% | runs 43 and 52 |
-| supply taps | | 20.8 to 46.3 mA each, 213.6 mA a rail | `scripts/tap_currents.py`, run 52 |
-| channels between partitions | 40 um | 38.88 um each | `scripts/check_floorplan_top.tcl`, run 47 |
-| outline | die area at most 8,100,000 um2, aspect 2.8 to 3.2 (top), 1.2 to 1.4 (partition) | 8,074,508 um2 and 3.000; 1,113,000 um2 and 1.298 | sign-off goals, runs 43 and 52 |
+| top static drop | 1.2% | VSS 0.856% (10.3 mV), VDD 0.848% (10.2 mV) | sign-off, run 58; map `runs/tex_top_drop_run58.png` |
+| drop summed at 1.25 times the power | 2% | VSS 1.27%, VDD 1.15% | runs 43 and 58 |
+| supply taps | | 28.9 to 42.8 mA each, 213.4 mA a rail | `scripts/tap_currents.py`, run 58 |
+| channels between partitions | 40 um | 38.88 um each | `scripts/check_floorplan_top.tcl`, run 56 |
+| outline | die area at most 8,100,000 um2, aspect 2.8 to 3.2 (top), 1.2 to 1.4 (partition) | 8,074,508 um2 and 3.000; 1,113,000 um2 and 1.298 | sign-off goals, runs 43 and 58 |
 | partition DRC, LVS, antennas | clean | clean | sign-off, run 43 |
-| top DRC, LVS, antennas | clean | DRC (the kit's main rules) M2.b 1 and TV2.b 296, LVS clean, 14 antenna nets | sign-off, run 52 |
+| top DRC, LVS, antennas | clean | clean (the kit's main rules) | sign-off, run 58 |
 | coverage, lines and branches | 90% | top 100% and 100% (CI), partition 97.8% and 94.6% (after exclusions, run 43) | CI and run 43 |
 | mutants, top | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | CI |
 | mutants, partition | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | sign-off, run 43 |
-| flat clk skew and insertion delay | 0.7 ns, 5.1 ns | 1.043 ns and 3.351 ns at the slow corner, 0.386 ns and 1.460 ns at the fast; not measured on run 51 | `scripts/flat_timing.sh`, run 47 |
-| scan shift, routed netlists | every chain | top 8 chains, 15,605 flip-flops; partition 4 chains, 2,883 | `tests/scan_shift.py`, runs 51 and 35 |
+| flat clk skew and insertion delay | 0.7 ns, 5.1 ns | 0.929 ns and 3.621 ns at the slow corner (skew missed), 0.385 ns and 1.633 ns at the fast | `scripts/flat_timing.sh`, run 59 |
+| flat timing, every mode | met | func and mbist met; shift setup -0.948 ns from `rst_n` (4,404 endpoints) | `scripts/flat_timing.sh`, run 59 |
+| scan shift, routed netlists | every chain | top 8 chains, 15,605 flip-flops; partition 4 chains, 2,883 | `tests/scan_shift.py`, runs 57 and 35 |
 | edge bank arbitration | every offset, 4-cycle bound | 352 sums, 48 collisions, bound held | `tests/edge_bank.sh`, CI |
 
 RTL freeze: the RTL was frozen at commit `7c5f3e7`. One change followed, for a sign-off report:
@@ -61,24 +58,19 @@ report).
 
 ## Open items
 
-The items that sign-off reports and that are not met yet are the rows of `signoff/pending`, each
-with its figure. Beyond them:
+Sign-off lists no open item. Beyond it:
 
-- The east margin strap's fix (it stops short of the ring side) was solved for drop on run 48's
-  layout only. The top has to be built again with it, and then judged by the kit's deck.
-- Hold at the pixel inputs and on the configuration bus's scan path became worse on run 51,
-  after the clock regions were matched on a global route; the paths were not read.
-- Flat timing and the flat clk skew were not run on run 51. On run 47 the skew was 1.043 ns at
-  the slow corner against 0.7 ns, and shift-mode setup from `rst_n` missed by 1.278 ns. Run 51's
-  regions met within 0.132 ns on the global route (runs/012), against 0.478 ns before.
-- Hold repair puts delay cells on the pass-through inputs far from their ports, and those wires
-  break the antenna rule (11 of the 14 nets).
-- `make signoff` ran whole from a clean checkout on `c5da5b9` (run 49). On `c5f6d5f` it was
-  stopped during the top's sign-off (run 53), after the partition's `SIGNOFF PASS`.
-- The post-route repair stage (`flow/top/eco.tcl`) reads sign-off's parasitics, but the resizer
-  estimates the nets it changes from wire load models, and with many buffers the antenna
-  repair's guides were congested and detailed routing stopped (DRT-0352). Its runs are recorded
-  in runs/011; it is not part of the top's build.
+- Flat clk skew misses: the partitions' clock pins arrive 0.34 ns apart on the extracted route,
+  although their regions met within 0.132 ns on the global route, each partition's sinks spread
+  over 0.587 ns, and the top's own registers over 0.814 ns (runs/013).
+- Flat shift-mode timing misses from `rst_n`: with `scan_mode` high the reset enters each
+  partition through its bypass multiplexer and a chain of `sg13g2_buf_1` cells, 3.4 ns of a
+  7.64 ns path. The partition's own sign-off and the top's (which sees the partition's view)
+  both pass; the fix lies in the partition's reset distribution.
+- The routing stage's hold repair still leaves the pass-through's hold cells outside its fence,
+  where their wires break the antenna rule; the post-route repair stage (`flow/top/eco.tcl`)
+  moves them into the fence. The stage repairs setup on sign-off's parasitics only in its first
+  round.
 - The top's DRC runs the kit's main rules only. The extra rules are left out at the top, as at a
   release, since two of their parts ran for almost three hours there without ending (runs/010).
 - The antennas that the flow places beside the partitions' inputs are not seen by sign-off, and
@@ -93,12 +85,14 @@ with its figure. Beyond them:
 - The bench's guarded assertions in the partition can fire on random start values before reset
   has acted; the bench gives every reset an edge at power-up, which another bench must also do.
 - `make image-stripe-routed` uses `pngquant`, which this machine lacks; the pictures of runs/011
-  and runs/012 were reduced with ImageMagick alone.
+  to runs/013 were reduced with ImageMagick alone.
 
 ## Release
 
-Release 1.0 has not been made: the top is not signed off, so `signoff run --release` was not run
-at either level, and no commit is named as the release.
+Release 1.0 has not been made. Both levels pass `signoff run --release` (run 60), but `make
+signoff` has not yet run whole from a clean checkout with the post-route repair stage, so no
+commit is named as the release. Until it has, and its results match the table above, the block
+is signed off level by level from runs 43 and 58 only.
 
 ## Layout of the repository
 
@@ -144,13 +138,16 @@ tree across the hierarchy, and the top's floorplan check) and the hand-off views
 with the partition's views, in `build/handoff/`; the integration notes are
 `doc/integration.rst`). Each step runs even when an earlier one fails. `SIGNOFF_CORES` (12 by
 default) sets each sign-off run's cores and `SIGNOFF_ARGS` adds arguments such as `--record`.
-From a clean checkout on 15 cores at 6 cores a step, it took 96 minutes (run 49). The drop maps
+From a clean checkout on 15 cores at 6 cores a step, it took 96 minutes (run 49, before the
+top's post-route repair stage existed). The drop maps
 in `runs/` are drawn by `scripts/drop_map.py` from a sign-off folder, and
 `scripts/tap_currents.py` gives each supply tap's current from one. Other targets: `make finish-stripe`,
 `make eco-stripe` (the edits on the routed partition, which its sign-off reads), `make
 abstract-stripe` (partition views for the top, one corner a session;
 `STRIPE_ABSTRACT_SOURCE=6_final` takes them from the edited routed partition), `make top-place`,
-`make top-finish`, `make top-floorplan-check`, `make image-stripe-routed`, `make top-image`, and
+`make top-route` (the routed top before repair), `make top-eco` (the post-route repair on
+sign-off's extraction of that route, which the top's sign-off, views and hand-off read), `make
+top-finish`, `make top-floorplan-check`, `make image-stripe-routed`, `make top-image`, and
 `tests/bench.sh` and `tests/lanes.sh` for the bench outside sign-off (the latter at 6 and 7
 lanes).
 `build/` holds every generated file and is not part of the repository.
