@@ -621,3 +621,13 @@ corners. DRC is the router's count, or the kit's deck in a sign-off run.
      - clean
      -
      - 013_post_route_repair
+   * - 61
+     - both
+     - ``make signoff`` from a clean checkout of ``a4b12ec``: partition ``SIGNOFF PASS``, top not ended
+     - +0.182 (partition)
+     -
+     - +0.030
+     -
+     -
+     -
+     - 013_post_route_repair
