@@ -85,6 +85,7 @@ $(STAMPS)/top-eco: $(STAMPS)/top-eco.sha256 $(call force_if_missing,$(TOP_ECO_PR
 	$(TOP_ECO) CORNERS="slow typ fast" TEX_ECO_SOURCE=base \
 	  TEX_SIGNOFF_PARASITICS=$(CURDIR)/$(TOP_ECO_PARASITICS)/parasitics \
 	  RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	cp -p $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ECO) SKIP_REPORT_METRICS=1 do-6_report do-gds
 	touch $@
 

@@ -221,7 +221,9 @@ Not checked or not met
 
 - Flat ``clk`` skew (0.929 ns) and flat shift-mode ``rst_n`` timing (-0.948 ns) miss.
 - ``make signoff`` from a clean checkout has not run whole with the repair stage (run 61 had not
-  ended), and the hand-off views were not built from run 57.
+  ended), and the hand-off views were not built from run 57. The repair stage's recipe at
+  ``a4b12ec`` wrote no ``6_final.sdc``, which the views read, so run 61 would find none at its
+  hand-off step. The recipe now copies it, and the fast view was written from run 57 with it.
 - The hold repair in the routing stage still leaves the pass-through's hold cells outside its
   fence; the repair stage mends this after routing, and the flow stage was not changed.
 - The stage's second round repairs hold on the flow's nominal extraction, which reads about
