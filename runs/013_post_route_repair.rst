@@ -1,11 +1,11 @@
 Post-route repair on sign-off's parasitics, top signed off
 ==========================================================
 
-This record covers runs 54 to 61: flat timing on run 52 (run 54), trials of a post-route repair
+This record covers runs 54 to 62: flat timing on run 52 (run 54), trials of a post-route repair
 stage on run 51's route (run 55), the top rebuilt with the east margin strap kept off the ring
 (run 56, commit ``2be4736``), the repair stage on it (run 57, commit ``7e56617``), its whole
 sign-off run (run 58), the own checks on it (run 59), the release bars at both levels (run
-60) and a clean-checkout ``make signoff`` that had not ended (run 61). Both levels now end
+60) and two clean-checkout runs of ``make signoff`` that had not ended (runs 61 and 62). Both levels now end
 ``SIGNOFF PASS``. The flat clock skew and one flat shift-mode path still miss their targets.
 
 Causes read on run 52
@@ -207,23 +207,25 @@ compares run 58's recorded figures::
    SIGNOFF PASS tex_stripe: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS tex_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-make signoff from a clean checkout (run 61)
--------------------------------------------
+make signoff from a clean checkout (runs 61 and 62)
+---------------------------------------------------
 
 Run 61 cloned commit ``a4b12ec`` into an empty folder and started ``make signoff
 STRIPE_CORES=6 TOP_CORES=8 SIGNOFF_CORES=6``. After 47 minutes the partition ended ``SIGNOFF
 PASS`` with run 43's figures to the last digit (setup +0.18195 ns, hold +0.029702 ns, 47.323 mW)
-and its record check passed. The top's flow had reached placement when this record was written,
-so the top's part, the own checks and the hand-off of that run are not in it.
+and its record check passed. It was stopped in the top's placement, once the repair stage's
+recipe was found to write no ``6_final.sdc`` (below), and run 62 started the same command on a
+clean clone of ``e42932a``, which adds that copy. Run 62 had not ended when this record was
+written, so no clean-checkout run of the top, the own checks or the hand-off is in it.
 
 Not checked or not met
 ----------------------
 
 - Flat ``clk`` skew (0.929 ns) and flat shift-mode ``rst_n`` timing (-0.948 ns) miss.
-- ``make signoff`` from a clean checkout has not run whole with the repair stage (run 61 had not
-  ended), and the hand-off views were not built from run 57. The repair stage's recipe at
-  ``a4b12ec`` wrote no ``6_final.sdc``, which the views read, so run 61 would find none at its
-  hand-off step. The recipe now copies it, and the fast view was written from run 57 with it.
+- ``make signoff`` from a clean checkout has not run whole with the repair stage (run 61
+  was stopped and run 62 had not ended), and the hand-off views were not built from run 57.
+  The repair stage's recipe at ``a4b12ec`` wrote no ``6_final.sdc``, which the views read. The
+  recipe now copies it, and the fast view was written from run 57 with it.
 - The hold repair in the routing stage still leaves the pass-through's hold cells outside its
   fence; the repair stage mends this after routing, and the flow stage was not changed.
 - The stage's second round repairs hold on the flow's nominal extraction, which reads about

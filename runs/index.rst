@@ -623,10 +623,20 @@ corners. DRC is the router's count, or the kit's deck in a sign-off run.
      - 013_post_route_repair
    * - 61
      - both
-     - ``make signoff`` from a clean checkout of ``a4b12ec``: partition ``SIGNOFF PASS``, top not ended
+     - ``make signoff`` from a clean checkout of ``a4b12ec``: partition ``SIGNOFF PASS``, stopped in the top's placement
      - +0.182 (partition)
      -
      - +0.030
+     -
+     -
+     -
+     - 013_post_route_repair
+   * - 62
+     - both
+     - ``make signoff`` from a clean checkout of ``e42932a``, not ended when recorded
+     -
+     -
+     -
      -
      -
      -

@@ -91,8 +91,8 @@ Sign-off lists no open item. Beyond it:
 
 Release 1.0 has not been made. Both levels pass `signoff run --release` (run 60), but `make
 signoff` has not yet run whole from a clean checkout with the post-route repair stage: run 61
-on `a4b12ec` gave the partition's `SIGNOFF PASS` again and had not finished the top when this
-was written. No commit is named as the release. Until it has, and its results match the table above, the block
+on `a4b12ec` gave the partition's `SIGNOFF PASS` again and was stopped in the top's flow, and
+run 62 on `e42932a` had not ended when this was written. No commit is named as the release. Until it has, and its results match the table above, the block
 is signed off level by level from runs 43 and 58 only.
 
 ## Layout of the repository
