@@ -490,6 +490,11 @@ synchronizer's reset source, gets a port buffer and a tree of the same kind.
 The functional recovery paths start at the synchronizers and have one clk
 period. In scan shift the synchronizers are bypassed, and ``rst_n`` must
 reach every flip-flop, the partitions' included, within its 7 ns bound.
+Since the partitions' synchronizers take the clk reset through their bypass,
+the post-route repair gives each of their inputs a repeater chain of its own
+from the clk reset's source, in place of the full depth of that tree
+(runs/015). Inside the partition the bypassed reset is buffered by the
+flow's general repair, which leaves the flat bound missed (runs/015).
 
 Modes
 =====
@@ -641,7 +646,11 @@ spans more than about 1.3 mm. Buffers then go before the roots until each
 region's mean arrival at the slow corner meets the latest one. A partition's
 registers are taken at its clock pin plus the midpoint of its view's clock
 tree paths, and the memories' pins 0.275 ns early (below). The roots are
-found by the regions' sinks, not by name.
+found by the regions' sinks, not by name. On the extracted route the regions
+no longer meet, so the post-route repair measures them again on the sign-off
+extraction. It brings the partitions to within 0.07 ns of their common mean,
+and every other region to between 0.47 ns before that mean and 0.07 ns after
+it, since a partition's sinks reach 0.49 ns before that mean (runs/015).
 
 Every SRAM's data is captured in a register at its pins with no logic before
 it. The register loads through a clock gate, so no enable multiplexer stands

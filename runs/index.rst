@@ -641,3 +641,83 @@ corners. DRC is the router's count, or the kit's deck in a sign-off run.
      -
      -
      - 013_post_route_repair
+   * - 64
+     - ``tex_top``
+     - repair stage trial, every region matched to the latest: one net unrouted, flat skew 1.000
+     -
+     -
+     -
+     -
+     -
+     -
+     - 015_clock_balance_reset_bypass
+   * - 65
+     - ``tex_top``
+     - trial with the reset bypass: flat skew 0.994, flat shift -0.194
+     - +0.093 (flat func)
+     -
+     - -0.058 (flat, slow)
+     -
+     -
+     -
+     - 015_clock_balance_reset_bypass
+   * - 66
+     - ``tex_top``
+     - trial, early regions raised to 0.4 ns before the latest partition: flat skew 0.630
+     - -0.043 (flat func)
+     -
+     - +0.030
+     -
+     -
+     -
+     - 015_clock_balance_reset_bypass
+   * - 67
+     - ``tex_top``
+     - trial, 0.47 ns: flat skew 0.656
+     - -0.017 (flat func)
+     -
+     - +0.030
+     -
+     -
+     -
+     - 015_clock_balance_reset_bypass
+   * - 68
+     - ``tex_top``
+     - trial with changed nets estimated before repair: flat skew 0.656
+     - -0.073 (flat func, ``trc_ready``)
+     -
+     - +0.030
+     -
+     -
+     -
+     - 015_clock_balance_reset_bypass
+   * - 69
+     - ``tex_top``
+     - repair stage as committed: partitions to their common mean, regions within -0.47 and +0.07 ns of it
+     - +0.171 (stage's estimate)
+     -
+     - +0.052 (stage's estimate)
+     -
+     -
+     -
+     - 015_clock_balance_reset_bypass
+   * - 70
+     - ``tex_top``
+     - whole sign-off on run 69: ``SIGNOFF PASS``, 31 passed
+     - +0.111
+     -
+     - +0.050
+     -
+     - clean
+     -
+     - 015_clock_balance_reset_bypass
+   * - 71
+     - both
+     - flat timing on run 69 with the partition of run 43 (skew 0.656, shift -0.184), scan shift of every chain
+     - +0.040 (flat func), -0.184 (flat shift)
+     -
+     - +0.030
+     -
+     -
+     -
+     - 015_clock_balance_reset_bypass

@@ -8,13 +8,16 @@ read_db $routed_results/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(FASTROUTE_TCL)
-foreach corner $::env(CORNERS) {
-  set spef [glob -nocomplain $::env(TEX_SIGNOFF_PARASITICS)/${corner}_*.spef]
-  if {[llength $spef] != 1} {
-    utl::error FLW 960 "expected one $corner SPEF in $::env(TEX_SIGNOFF_PARASITICS), found [llength $spef]"
+proc read_signoff_parasitics {} {
+  foreach corner $::env(CORNERS) {
+    set spef [glob -nocomplain $::env(TEX_SIGNOFF_PARASITICS)/${corner}_*.spef]
+    if {[llength $spef] != 1} {
+      utl::error FLW 960 "expected one $corner SPEF in $::env(TEX_SIGNOFF_PARASITICS), found [llength $spef]"
+    }
+    read_spef -corner $corner [lindex $spef 0]
   }
-  read_spef -corner $corner [lindex $spef 0]
 }
+read_signoff_parasitics
 
 # Port budgets count from the registers' mean clock arrival, so the constraints are read on the
 # extracted tree, as sign-off reads them.
@@ -52,6 +55,11 @@ set routed [placement_snapshot]
 # antennas on the routed wires, before any cell moves off them
 set antenna_report $::env(REPORTS_DIR)/6_eco_antennas_before.log
 check_antennas -report_file $antenna_report
+
+# The incremental route starts before any edit. A net made before it was routed only where
+# legalisation later moved one of its cells, and one balance buffer's net was left unrouted
+# (run 64).
+global_route -start_incremental
 
 # The reset trees and scan_mode keep their own buffering (reset_tree.tcl), and the nets of input
 # ports are left so that a hold delay cell goes after the port's buffer and not on the port's
@@ -114,6 +122,148 @@ foreach net_name [dict keys $leaves] {
   foreach inst [concat $driver $others] {
     $inst setLocation $x $y
   }
+}
+
+# clk regions on the extracted route
+# The tree stage matched the regions' mean arrivals on a global route, but on sign-off's
+# extraction of run 56 the partitions' clock pins arrived 0.34 ns apart and the south-west region
+# 0.72 ns before the latest partition, so the flat skew was 0.929 ns (run 59). Here the partitions
+# are brought to within 0.07 ns of their common mean, and each other region to between 0.47 ns
+# before that mean and 0.07 ns after it, one balance buffer added or taken away a round. A
+# partition's sinks reach 0.49 ns before the mean that its view gives (its SRAMs, run 59), so
+# such a region stays within their spread. Matching every region to the latest one instead put
+# buffers in the crowded mouth of the centre channel, whose detoured wires made two regions
+# 0.3 ns late (run 65), and raising the south-west region further took the setup margin of the
+# trace merge, whose paths run from there to the south-centre region (runs 66 and 67).
+source $::env(TEX_ROOT)/flow/top/clock_balance.tcl
+
+# takes away the balance buffer that drives a root, if there is one
+proc remove_before {inst} {
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { set driver [$term getInst] }
+  }
+  if {$driver eq "" || ![string match clock_balance_*_buffer [$driver getName]]} { return 0 }
+  set feed [[$driver findITerm A] getNet]
+  $input disconnect
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  $input connect $feed
+  return 1
+}
+
+set ::clock_roots [clock_roots]
+set means [region_means]
+set first $means
+set partitions [dict values [dict filter $means key u_stripe_*]]
+set centre [expr {[tcl::mathop::+ {*}$partitions] / [llength $partitions]}]
+set moves {}
+for {set round 0} {$round < 6} {incr round} {
+  set changed {}
+  dict for {region mean} $means {
+    set low [expr {$centre - ([string match u_stripe_* $region] ? 0.07 : 0.47)}]
+    set high [expr {$centre + 0.07}]
+    set root [dict get $::clock_roots $region]
+    set move [expr {$mean < $low ? 1 : ($mean > $high ? -1 : 0)}]
+    # a region that would turn back stays where it is
+    if {$move == 0 || ([dict exists $moves $region] && [dict get $moves $region] != $move)} continue
+    if {$move > 0} {
+      delay_before $root sg13g2_buf_4
+    } elseif {![remove_before $root]} {
+      continue
+    }
+    dict set moves $region $move
+    dict set changed $region $move
+  }
+  if {![dict size $changed]} break
+  set means [region_means]
+  puts "clk balance round $round: $changed"
+}
+dict for {region mean} $means {
+  puts [format "clk region %s: mean arrival %.3f ns at the slow corner, %.3f before" $region $mean [dict get $first $region]]
+}
+
+proc is_buffer {inst} {
+  set cell [get_lib_cells -quiet [[$inst getMaster] getName]]
+  expr {$cell ne "" && [[lindex $cell 0] is_buffer]}
+}
+
+proc is_diode {inst} {
+  expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"}
+}
+
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { return $term }
+  }
+  return NULL
+}
+
+# reset tree loads that feed another reset
+# In scan mode each partition's reset synchronizer passes the clk reset through, so rst_n reaches
+# the partitions' reset pins through two bypass multiplexers. The reset tree gave the second
+# multiplexer's input the full depth of the clk reset's tree, seven buffers and 1.9 ns, and flat
+# timing of the shift mode missed the 7 ns bound from rst_n by 0.948 ns (run 59). A reset tree
+# load that is a gate input more than three buffers deep gets a repeater chain of its own from
+# the tree's source, one repeater every 500 um, where that takes fewer buffers.
+set bypasses {}
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match reset_tree_* [[$driver getInst] getName]]} continue
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    set master [$inst getMaster]
+    if {[$term isOutputSignal] || [is_buffer $inst] || [is_diode $inst] || [$master isBlock]} continue
+    if {[$master isSequential] && [[$term getMTerm] getName] eq "RESET_B"} continue
+    set source $net
+    set depth 0
+    while {[set above [net_driver $source]] ne "NULL" && [is_buffer [$above getInst]]} {
+      set source [[[$above getInst] findITerm A] getNet]
+      incr depth
+    }
+    if {$depth > 3} { lappend bypasses [list $term $source $depth] }
+  }
+}
+set index 0
+foreach bypass $bypasses {
+  lassign $bypass term source depth
+  set from [net_driver $source]
+  if {$from eq "NULL"} {
+    set box [[lindex [$source getBTerms] 0] getBBox]
+    set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    lassign [[$from getInst] getLocation] x0 y0
+  }
+  lassign [[$term getInst] getLocation] x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / (500.0 * $dbu))))}]
+  if {$count >= $depth} continue
+  set net $source
+  for {set step 0} {$step < $count} {incr step} {
+    set along [expr {$length * $step / $count}]
+    if {$along <= abs($x1 - $x0)} {
+      set x [expr {round($x0 + ($x1 > $x0 ? $along : -$along))}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {round($y0 + ($y1 > $y0 ? 1 : -1) * ($along - abs($x1 - $x0)))}]
+    }
+    set name reset_tree_bypass_${index}_$step
+    set master [[ord::get_db] findMaster [expr {$step == 0 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]]
+    set repeater [odb::dbInst_create $block $master $name]
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_net]
+    [$repeater findITerm X] connect $net
+  }
+  $term disconnect
+  $term connect $net
+  puts "reset bypass $index: [[$term getInst] getName]/[[$term getMTerm] getName] was $depth buffers from [$source getName], now $count repeaters over [expr {$length / $dbu}] um"
+  incr index
 }
 
 # antenna gates
@@ -223,15 +373,6 @@ proc route_changes {snapshot} {
   detailed_route {*}$::route_arguments
 }
 
-proc is_buffer {inst} {
-  set cell [get_lib_cells -quiet [[$inst getMaster] getName]]
-  expr {$cell ne "" && [[lindex $cell 0] is_buffer]}
-}
-
-proc is_diode {inst} {
-  expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"}
-}
-
 # The buffers and delay cells between an input port and a register pin, with the diodes on
 # their nets, or nothing where the path forks or passes other logic.
 proc input_chain {term} {
@@ -299,11 +440,17 @@ puts "cells moved into fences: [llength $chained]"
 mend_antennas $antenna_report $chained
 join_fences $routed
 
-global_route -start_incremental
-
 hold_nets
 
-# Setup and hold at every corner; changed nets are estimated from the incremental route. Setup
+# Nets that an edit changes lose sign-off's parasitics. Without an estimate the resizer took them
+# as bare pins, and a trace merge path that it repaired to +0.18 ns read -0.02 ns on sign-off's
+# extraction (run 67). So every net is estimated from placement here and sign-off's extraction
+# read over it again. This comes after the edits made in odb, since cells made after an estimate
+# stop the resizer with EST-0104.
+estimate_parasitics -placement
+read_signoff_parasitics
+
+# Setup and hold at every corner; changed nets are estimated from placement, as above. Setup
 # takes the flow's margin of 0.2 ns: with 0.05 ns, the trace merge path that repair brought to
 # +0.10 ns read -0.07 ns after one route of run 51's edits and +0.11 ns after another (run 55).
 # Buffer removal is left out: on run 56 it crashed the resizer (signal 11 in stitchTrees).
@@ -326,6 +473,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_eco.spef
 read_spef $::env(RESULTS_DIR)/6_eco.spef
+puts "clk region means on the repaired route: [dict map {region mean} [region_means] {format %.3f $mean}]"
 global_route -start_incremental
 hold_nets
 repair_timing -hold -hold_margin 0.05
