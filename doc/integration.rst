@@ -363,19 +363,22 @@ that it reports.
                ``tex_stripe_*.lib``
    ==========  ===========================  ==================================================
 
-The views last built come from the routed top of run 47 and the partition of
-run 35, with the SPEF of the top's sign-off run 48, built from the scripts of
-commit ``06a4cef``. They predate the post-route repair stage and the
-signed-off top of run 58, and do not match the block described here; ``make
-handoff`` builds them again from the repaired top.
+The views of release 1.0 were built by ``make signoff`` from a clean
+checkout of commit ``eb33791`` (run 63): the repaired top of that run, equal
+to run 57's, with the SPEF of its sign-off run, and the partition of the same
+run. ``build/handoff/MANIFEST`` names the commit and the run and gives each
+file's SHA-256. The figures in these notes are release 1.0's. Later commits change the
+top's post-route repair and with it the clock arrivals above (runs/015), and
+views built from them differ from these notes.
 
 Not checked
 ===========
 
 - Both levels are signed off (runs 43 and 58), but two of the block's own
-  checks miss: the flat ``clk`` skew (0.929 ns against 0.7 ns at the slow
-  corner) and, in flat timing of the shift mode, ``rst_n`` into the
-  partitions' reset trees (-0.948 ns against its 7 ns limit, run 59).
+  checks miss in release 1.0: the flat ``clk`` skew (0.929 ns against 0.7 ns
+  at the slow corner) and, in flat timing of the shift mode, ``rst_n`` into
+  the partitions' reset trees (-0.948 ns against its 7 ns limit, runs 59
+  and 63).
 - The hand-off views in ``build/handoff`` come from whichever databases
   ``make handoff`` last built; the tap currents and drops above are run 58's.
 - Sign-off judges static drop only. Current density in the taps, the ring

@@ -121,7 +121,9 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF)/tex_top,.gds .v .lef _slow.lib _typ.lib _
   _fast.lib)
 HANDOFF_SDC = $(addprefix $(HANDOFF)/tex_top_,func.sdc shift.sdc mbist.sdc)
 TOP_SPEF = $(foreach corner,slow typ fast,build/signoff/tex_top/parasitics/$(corner)_*.spef)
+# HANDOFF_RUN names the run in the views' manifest, with the commit and each file's checksum
 handoff: $(STAMPS)/handoff-views $(STAMPS)/handoff-sdc
+	scripts/handoff_manifest.sh $(HANDOFF) "$(HANDOFF_RUN)"
 
 $(STAMPS)/handoff-views.sha256: top-abstract
 	@+$(STAMP) $@ $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.v $(TOP_VIEW_FILES) $(TOP_SPEF) \

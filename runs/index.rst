@@ -633,14 +633,24 @@ corners. DRC is the router's count, or the kit's deck in a sign-off run.
      - 013_post_route_repair
    * - 62
      - both
-     - ``make signoff`` from a clean checkout of ``e42932a``, not ended when recorded
+     - ``make signoff`` from a clean checkout of ``e42932a``, stopped with the machine's session in the partition's detailed routing
      -
      -
      -
      -
      -
      -
-     - 013_post_route_repair
+     - 014_release
+   * - 63
+     - both
+     - ``make signoff`` from a clean checkout of ``eb33791``: ``SIGNOFF PASS`` at both levels with runs 43 and 58's figures, top equal to run 57's; flat timing fails as in run 59
+     - +0.123 (top), +0.182 (partition)
+     -
+     - +0.049, +0.030
+     -
+     - clean
+     -
+     - 014_release
    * - 64
      - ``tex_top``
      - repair stage trial, every region matched to the latest: one net unrouted, flat skew 1.000
@@ -717,6 +727,16 @@ corners. DRC is the router's count, or the kit's deck in a sign-off run.
      - +0.040 (flat func), -0.184 (flat shift)
      -
      - +0.030
+     -
+     -
+     -
+     - 015_clock_balance_reset_bypass
+   * - 72
+     - ``tex_stripe``
+     - probe: placement with the top's reset tree script, not kept; bypassed reset 3.93 ns from the pin against 3.89
+     -
+     -
+     -
      -
      -
      -

@@ -18,15 +18,17 @@ memories and the pass-through's pins in the gap between them. The routed partiti
 
 ## Status
 
-Both levels are signed off. The partition's whole sign-off run 43 ends `SIGNOFF PASS` with the
-windowed power virus, and `make signoff` from a clean checkout gave the same verdict twice (runs
-49 and 53). The top's whole sign-off run 58, on the route of run 56 after the post-route repair
-stage (run 57), ends `SIGNOFF PASS` with 30 checks passed, and `signoff run --release` passes at
-both levels (run 60). `signoff/pending` is empty. Two of the block's own checks still miss:
-the flat clk skew is 0.929 ns against 0.7 ns at the slow corner, and in flat timing of the shift
-mode `rst_n` misses its 7 ns limit by 0.948 ns inside the partitions (run 59). Release 1.0 has not
-been made (see Release). Figures come from commit `a4b12ec`, whose scripts built runs 56 to 58,
-and from the runs named in the last column (records in `runs/`, table in `runs/index.rst`).
+Both levels are signed off, and commit `eb33791` is release 1.0 (see Release). The partition's
+whole sign-off run 43 ends `SIGNOFF PASS` with the windowed power virus. The top's whole sign-off
+run 58, on the route of run 56 after the post-route repair stage (run 57), ends `SIGNOFF PASS`
+with 30 checks passed, and `signoff run --release` passes at both levels (run 60). `make
+signoff` from a clean checkout of `eb33791` (run 63) gave both verdicts again with the same
+figures, and a top equal to run 57's byte for byte. `signoff/pending` is empty. Two of the
+block's own checks miss in release 1.0: the flat clk skew is 0.929 ns against 0.7 ns at the
+slow corner, and in flat timing of the shift mode `rst_n` misses its 7 ns limit by 0.948 ns
+(runs 59 and 63). The table gives release 1.0's figures, from the runs named in its last column
+(records in `runs/`, table in `runs/index.rst`). The work after the release is under After
+release 1.0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -60,17 +62,23 @@ report).
 
 Sign-off lists no open item. Beyond it:
 
-- Flat clk skew misses: the partitions' clock pins arrive 0.34 ns apart on the extracted route,
-  although their regions met within 0.132 ns on the global route, each partition's sinks spread
-  over 0.587 ns, and the top's own registers over 0.814 ns (runs/013).
+- Flat clk skew misses in release 1.0: the partitions' clock pins arrive 0.34 ns apart on the
+  extracted route, although their regions met within 0.132 ns on the global route, each
+  partition's sinks spread over 0.587 ns, and the top's own registers over 0.814 ns (runs/013).
+  The repair stage after the release meets it (0.656 ns, runs/015).
 - Flat shift-mode timing misses from `rst_n`: with `scan_mode` high the reset enters each
-  partition through its bypass multiplexer and a chain of `sg13g2_buf_1` cells, 3.4 ns of a
-  7.64 ns path. The partition's own sign-off and the top's (which sees the partition's view)
-  both pass; the fix lies in the partition's reset distribution.
+  partition through its bypass multiplexer and a chain of `sg13g2_buf_1` cells, 3.8 ns inside
+  the partition. The partition's own sign-off and the top's (which sees the partition's view)
+  both pass. After the release the top's part of the path is shorter and the miss is 0.184 ns
+  (runs/015); the rest needs a shallower reset tree in the partition, which was not made.
 - The routing stage's hold repair still leaves the pass-through's hold cells outside its fence,
   where their wires break the antenna rule; the post-route repair stage (`flow/top/eco.tcl`)
   moves them into the fence. The stage repairs setup on sign-off's parasitics only in its first
   round.
+- `make signoff` does not share every product between its steps: ORFS merges the partition's GDS
+  again in each step, and in the hand-off step that changed the partition views' content stamp,
+  so the top's sign-off extraction and repair stage ran a second time, with the same result
+  byte for byte (run 63, runs/014).
 - The top's DRC runs the kit's main rules only. The extra rules are left out at the top, as at a
   release, since two of their parts ran for almost three hours there without ending (runs/010).
 - The antennas that the flow places beside the partitions' inputs are not seen by sign-off, and
@@ -89,11 +97,32 @@ Sign-off lists no open item. Beyond it:
 
 ## Release
 
-Release 1.0 has not been made. Both levels pass `signoff run --release` (run 60), but `make
-signoff` has not yet run whole from a clean checkout with the post-route repair stage: run 61
-on `a4b12ec` gave the partition's `SIGNOFF PASS` again and was stopped in the top's flow, and
-run 62 on `e42932a` had not ended when this was written. No commit is named as the release. Until it has, and its results match the table above, the block
-is signed off level by level from runs 43 and 58 only.
+Release 1.0 is commit `eb33791`. It is signed off at both levels: `signoff run` ends `SIGNOFF
+PASS` on the partition (run 43) and on the top (run 58), `signoff run --release` passes at both
+levels (run 60), and `make signoff` from a clean checkout of that commit reproduced both verdicts
+and the figures of the table above (run 63, runs/014). Two of the block's own checks miss in it,
+the flat clk skew and flat shift-mode timing from `rst_n` (Open items).
+
+## After release 1.0
+
+Commit `67ff48f` extends the top's post-route repair stage (runs/015). On sign-off's extraction
+it brings the partitions' clock pins to their common mean arrival and the top's clock regions
+into the partitions' spread, and gives the partitions' reset synchronizers repeater chains of
+their own. On the route of run 56 the top's whole sign-off run 70 ends `SIGNOFF PASS` with 31
+checks passed.
+
+| Figure | Release 1.0 | After (runs 69 to 71) |
+|---|---|---|
+| flat clk skew, slow (limit 0.7 ns) | 0.929 ns | 0.656 ns |
+| flat clk insertion delay, slow (limit 5.1 ns) | 3.621 ns | 3.525 ns |
+| flat setup, func, slow | +0.120 ns | +0.040 ns |
+| flat setup, shift, slow | -0.948 ns, 4,404 endpoints | -0.184 ns, 160 endpoints |
+| top sign-off setup and hold | +0.123 and +0.049 ns | +0.111 and +0.050 ns |
+| port skew of clk, slow (limit 0.5 ns) | 0.429 ns | 0.250 ns |
+
+`make signoff` has not run from a clean checkout with this stage, and the hand-off views and
+`doc/integration.rst` describe release 1.0. `make handoff` now also writes
+`build/handoff/MANIFEST`; run 63's views got theirs afterwards from the same script.
 
 ## Layout of the repository
 
@@ -136,11 +165,13 @@ partition and then on the top, the own checks (`make checks`: the scan shift sim
 chain at both levels, the four-state simulation, the edge bank test, flat timing and the clock
 tree across the hierarchy, and the top's floorplan check) and the hand-off views of the block
 (`make handoff`: GDS, LEF, Liberty at three corners, netlist, SPEF and one SDC for each mode,
-with the partition's views, in `build/handoff/`; the integration notes are
+with the partition's views, in `build/handoff/`, listed in its `MANIFEST` with the commit,
+the run given as `HANDOFF_RUN` and each file's SHA-256; the integration notes are
 `doc/integration.rst`). Each step runs even when an earlier one fails. `SIGNOFF_CORES` (12 by
 default) sets each sign-off run's cores and `SIGNOFF_ARGS` adds arguments such as `--record`.
-From a clean checkout on 15 cores at 6 cores a step, it took 96 minutes (run 49, before the
-top's post-route repair stage existed). The drop maps
+From a clean checkout of release 1.0 with 6 cores for the partition and sign-off and 8 for the
+top, the top's sign-off verdict came after 3 hours 34 minutes and the own checks after 3 hours 45
+minutes (run 63). The drop maps
 in `runs/` are drawn by `scripts/drop_map.py` from a sign-off folder, and
 `scripts/tap_currents.py` gives each supply tap's current from one. Other targets: `make finish-stripe`,
 `make eco-stripe` (the edits on the routed partition, which its sign-off reads), `make
