@@ -1,7 +1,7 @@
 Clock balance and reset bypass in the repair stage
 ==================================================
 
-This record covers runs 64 to 71. They take the two own checks that still missed after run 59,
+This record covers runs 64 to 72. They take the two own checks that still missed after run 59,
 the flat ``clk`` skew (0.929 ns against 0.7 ns) and flat timing of the shift mode (``rst_n``
 -0.948 ns), into the top's post-route repair stage ``flow/top/eco.tcl``. Every trial ran that
 stage on the route of run 56 with sign-off's extraction of it, as ``make top-eco`` does, on 6 to
@@ -164,8 +164,12 @@ Not checked or not met
 ----------------------
 
 - Flat shift-mode timing still misses by 0.184 ns. The rest of the path lies in the partition's
-  reset distribution, which needs a buffer tree of its own there, as the top has; that changes
-  the partition and was not made.
+  reset distribution. Run 72 placed the partition with the top's reset tree script applied
+  unchanged, as a probe that was not kept: at the placement's estimates the bypassed reset took
+  3.93 ns from the pin to the last register, against 3.89 ns without it, since the tree built
+  six levels of buffers for 2,429 loads and the pin's own ``sg13g2_buf_1`` then drove 114 fF.
+  The partition needs a shallower tree of stronger buffers from its pin, which changes the
+  partition and was not made.
 - ``make signoff`` has not run from a clean checkout with these changes, so they are not in
   release 1.0, and the hand-off views are not built from run 69.
 - The flat check counts port budgets from the mean register arrival across the hierarchy, and
