@@ -1,7 +1,7 @@
 Clock balance and reset bypass in the repair stage
 ==================================================
 
-This record covers runs 64 to 72. They take the two own checks that still missed after run 59,
+This record covers runs 64 to 73. They take the two own checks that still missed after run 59,
 the flat ``clk`` skew (0.929 ns against 0.7 ns) and flat timing of the shift mode (``rst_n``
 -0.948 ns), into the top's post-route repair stage ``flow/top/eco.tcl``. Every trial ran that
 stage on the route of run 56 with sign-off's extraction of it, as ``make top-eco`` does, on 6 to
@@ -168,8 +168,19 @@ Not checked or not met
   unchanged, as a probe that was not kept: at the placement's estimates the bypassed reset took
   3.93 ns from the pin to the last register, against 3.89 ns without it, since the tree built
   six levels of buffers for 2,429 loads and the pin's own ``sg13g2_buf_1`` then drove 114 fF.
-  The partition needs a shallower tree of stronger buffers from its pin, which changes the
-  partition and was not made.
+  Run 73, a second probe that was not kept either, changed that script for the partition: a
+  reach of 600 um with ``sg13g2_buf_16`` above the leaves, the bypass multiplexer's input taken
+  from the source net instead of a leaf, the pin's buffer widened to ``sg13g2_buf_16`` and a
+  ``sg13g2_buf_16`` after the multiplexer. The same path then took 1.86 ns at the placement's
+  estimates, and setup at global placement read +0.244 ns, as without it::
+
+     2    0.127    0.053    0.136   24.168 ^ input643/X (sg13g2_buf_16)
+     1    0.017    0.122    0.232   24.400 ^ _30789_/X (sg13g2_mux2_1)
+     1    0.084    0.050    0.164   24.564 ^ reset_tree_0_root/X (sg13g2_buf_16)
+     5    0.096    0.167    0.283   25.857 ^ reset_tree_0_0_317/X (sg13g2_buf_4)
+
+  Put into the partition's flow, it would rebuild both levels, about four hours on this machine,
+  and it was not made.
 - ``make signoff`` has not run from a clean checkout with these changes, so they are not in
   release 1.0, and the hand-off views are not built from run 69.
 - The flat check counts port budgets from the mean register arrival across the hierarchy, and

@@ -741,3 +741,13 @@ corners. DRC is the router's count, or the kit's deck in a sign-off run.
      -
      -
      - 015_clock_balance_reset_bypass
+   * - 73
+     - ``tex_stripe``
+     - probe: placement with a shallower reset tree of ``sg13g2_buf_16``, not kept; bypassed reset 1.86 ns from the pin against 3.89
+     - +0.244 (global placement)
+     -
+     -
+     -
+     -
+     -
+     - 015_clock_balance_reset_bypass
