@@ -70,7 +70,9 @@ Sign-off lists no open item. Beyond it:
   partition through its bypass multiplexer and a chain of `sg13g2_buf_1` cells, 3.8 ns inside
   the partition. The partition's own sign-off and the top's (which sees the partition's view)
   both pass. After the release the top's part of the path is shorter and the miss is 0.184 ns
-  (runs/015); the rest needs a shallower reset tree in the partition, which was not made.
+  (runs/015). The rest needs a shallower reset tree in the partition; a probe at placement took
+  the path inside it from 3.89 to 1.86 ns (run 73), but the change rebuilds both levels and was
+  not made.
 - The routing stage's hold repair still leaves the pass-through's hold cells outside its fence,
   where their wires break the antenna rule; the post-route repair stage (`flow/top/eco.tcl`)
   moves them into the fence. The stage repairs setup on sign-off's parasitics only in its first
