@@ -21,7 +21,7 @@ paths (1.706 ns), were::
    north_west 3.461  north_east 3.203  column 2.947  south_centre 3.124  south_west 2.777
    south_east 3.129  u_stripe_3 3.158  u_stripe_2 3.336  u_stripe_1 3.485  u_stripe_0 3.500
 
-The south-west region, which holds most of the trace merge, came 0.72 ns before the latest
+The south-west region, which holds part of the trace merge, came 0.72 ns before the latest
 partition, and the partitions' clock pins arrived 0.34 ns apart. Inside a partition the sinks
 spread over 0.587 ns, from its SRAMs 0.49 ns before the mean that its view gives to its latest
 registers 0.09 ns after it. So the top's regions must sit within that spread once the
@@ -60,8 +60,8 @@ Trials
 
 Run 64 matched every region to the latest mean with the tree stage's own procedure, 27 buffers
 beside the roots. Sign-off's parasitics check failed on one net, ``clock_balance_109``, which had
-no route: it was made before the incremental route started, and legalisation left both its cells
-in place. With that net unextracted, flat timing read a skew of 1.000 ns. The south-centre and
+no route. It was made before the incremental route started, and that route did not take it
+up. With that net unextracted, flat timing read a skew of 1.000 ns. The south-centre and
 trace FIFO regions came out 0.3 ns late, since their new buffers stood in the full rows at the
 mouth of the centre channel, and their wires detoured: ``clock_balance_83`` drove 0.103 pF,
 where it had driven 0.021 pF to the same root before.

@@ -56,9 +56,8 @@ set routed [placement_snapshot]
 set antenna_report $::env(REPORTS_DIR)/6_eco_antennas_before.log
 check_antennas -report_file $antenna_report
 
-# The incremental route starts before any edit. A net made before it was routed only where
-# legalisation later moved one of its cells, and one balance buffer's net was left unrouted
-# (run 64).
+# The incremental route starts before any edit: a balance buffer's net made before it was left
+# unrouted (run 64).
 global_route -start_incremental
 
 # The reset trees and scan_mode keep their own buffering (reset_tree.tcl), and the nets of input
