@@ -181,6 +181,15 @@ Not checked or not met
 
   Put into the partition's flow, it would rebuild both levels, about four hours on this machine,
   and it was not made.
+- No layout picture of run 69 is committed. Its layout differs from run 58's
+  (``runs/tex_top_routed_run58.png``) only by the repair stage's cells and wires, which a picture
+  of the whole die does not show.
+- ``flow/top/eco.tcl`` keeps its own ``is_buffer`` and ``is_diode``, as ``flow/stripe/eco.tcl``
+  does, and its ``net_driver`` repeats ``driver_of`` of ``flow/top/reset_tree.tcl``. The
+  band loop and ``remove_before`` belong beside ``balance_regions`` and ``delay_before`` in
+  ``flow/top/clock_balance.tcl``. Moving them there, or into a file shared with the partition,
+  changes the inputs of the tree stage or of the partition's edits, so ``make`` would rebuild
+  the top from its tree or both levels; they were left until the next such rebuild.
 - ``make signoff`` has not run from a clean checkout with these changes, so they are not in
   release 1.0, and the hand-off views are not built from run 69.
 - The flat check counts port budgets from the mean register arrival across the hierarchy, and
