@@ -66,6 +66,7 @@ export HOLD_SLACK_MARGIN = 0.05
 # clears, so global routing may end with overflow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_DETAIL_ROUTE_TCL = flow/pre_detail_route.tcl
 
 # The flow's make knows the sources and its own scripts; these add this partition's settings and
 # hooks, so that a stage is redone when they change.
@@ -76,6 +77,7 @@ $(STRIPE_STAGES)/2_1_floorplan.odb: flow/stripe/floorplan.tcl flow/stripe/tracks
 $(STRIPE_STAGES)/2_2_floorplan_macro.odb: flow/stripe/macros.tcl flow/stripe/pins.tcl
 $(STRIPE_STAGES)/2_3_floorplan_tapcell.odb: flow/stripe/tapcell.tcl
 $(STRIPE_STAGES)/2_4_floorplan_pdn.odb: flow/stripe/pdn.tcl flow/stripe/pdn_check.tcl
-$(STRIPE_STAGES)/3_3_place_gp.odb: flow/stripe/global_place.tcl flow/scan_stitch.tcl
+$(STRIPE_STAGES)/3_3_place_gp.odb: flow/stripe/global_place.tcl flow/reset_tree.tcl flow/scan_stitch.tcl
 $(STRIPE_STAGES)/4_1_cts.odb: flow/stripe/post_cts.tcl flow/sram_clock_detach.tcl flow/sram_clock_attach.tcl \
   flow/clock_fanout.tcl
+$(STRIPE_STAGES)/5_2_route.odb: flow/pre_detail_route.tcl

@@ -1,3 +1,9 @@
+# The partition's bypassed reset crosses it within one shift cycle, so its tree is shallower,
+# of stronger buffers, and driven by a strong root (runs/016).
+set ::reset_tree_master sg13g2_buf_16
+set ::reset_tree_root sg13g2_buf_16
+set ::reset_tree_direct 1
+source flow/reset_tree.tcl
 source flow/stripe/capture_registers.tcl
 source flow/scan_stitch.tcl
 

@@ -112,7 +112,7 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # one round left 16 nets (run 46) and two left 4, long wires from pass-through ports (run 47).
 export DETAILED_ROUTE_END_ITERATION = 30
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
-export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/pre_detail_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TEX_ROOT)/flow/pre_detail_route.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 

@@ -367,7 +367,7 @@ proc route_changes {snapshot} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   puts "cells changed [llength $changed], nets to route again [dict size $touched]"
-  source $::env(TEX_ROOT)/flow/top/pre_detail_route.tcl
+  source $::env(TEX_ROOT)/flow/pre_detail_route.tcl
   global_route -end_incremental -allow_congestion
   detailed_route {*}$::route_arguments
 }
@@ -478,7 +478,7 @@ hold_nets
 repair_timing -hold -hold_margin 0.05
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-source $::env(TEX_ROOT)/flow/top/pre_detail_route.tcl
+source $::env(TEX_ROOT)/flow/pre_detail_route.tcl
 mend_antennas $::env(REPORTS_DIR)/6_eco_antennas_routed.log {}
 join_fences $rerouted
 route_changes $rerouted
