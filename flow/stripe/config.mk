@@ -66,6 +66,9 @@ export HOLD_SLACK_MARGIN = 0.05
 # clears, so global routing may end with overflow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# The reset trees stay dont_touch through global routing, where antenna repair cannot give
+# them diodes (ODB-0373, run 74), so the antennas are repaired after detailed routing.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export PRE_DETAIL_ROUTE_TCL = flow/pre_detail_route.tcl
 
 # The flow's make knows the sources and its own scripts; these add this partition's settings and
