@@ -1,7 +1,9 @@
 # Every SRAM input needs about 1 ns of hold at the slow corner. Each SRAM's clock pins therefore
-# join the output of the nearest tree buffer whose clock arrives 0.2 to 0.35 ns before the mean
-# register arrival, and hold buffers cover the rest. A buffer qualifies only while the SRAM's
-# clock pins keep it within the fanout limit of 8.
+# take a buffer of their own in front of them, driven by the nearest tree buffer whose clock
+# arrives 0.2 to 0.35 ns before the mean register arrival, and hold buffers cover the rest. That
+# tree buffer can stand 350 um away, and wired straight to the pins it gave them up to 219 ps of
+# slew, which the repair stage then mended with a leaf buffer late enough to break hold at 86
+# SRAM inputs (run 75).
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
@@ -55,6 +57,7 @@ if {![llength $candidates]} {
 }
 
 # nearest candidate to each SRAM
+set halo [expr {round([lindex $::env(MACRO_PLACE_HALO) 1] * $micron)}]
 set sram_pins {}
 foreach {iterm net_name} $::sram_clock_pins {
   dict lappend sram_pins [$iterm getInst] $iterm
@@ -64,7 +67,7 @@ dict for {sram iterms} $sram_pins {
   set best {}
   foreach candidate $candidates {
     lassign $candidate x y advance net name
-    if {[llength [$net getITerms]] - 1 + [llength $iterms] > 8} {
+    if {[llength [$net getITerms]] > 8} {
       continue
     }
     set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
@@ -76,8 +79,23 @@ dict for {sram iterms} $sram_pins {
     utl::error FLW 914 "no tree buffer with room for the clock pins of [$sram getName]"
   }
   lassign $best distance net name advance
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set box [$sram getBBox]
+  if {$sram_y < ([$box yMin] + [$box yMax]) / 2} {
+    set y [expr {[$box yMin] - $halo - [$master getHeight]}]
+  } else {
+    set y [expr {[$box yMax] + $halo}]
+  }
+  set buffer_name sram_clock_[string map {. _} [$sram getName]]
+  set buffer [odb::dbInst_create $block $master $buffer_name]
+  $buffer setLocation $sram_x $y
+  $buffer setPlacementStatus PLACED
+  set buffer_net [odb::dbNet_create $block $buffer_name]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm X] connect $buffer_net
+  [$buffer findITerm A] connect $net
   foreach iterm $iterms {
-    $iterm connect $net
+    $iterm connect $buffer_net
   }
   puts "[$sram getName]: clock from $name, [format %.3f $advance] ns early, [format %.0f [expr {double($distance) / $micron}]] um away"
 }
