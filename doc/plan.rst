@@ -493,8 +493,12 @@ reach every flip-flop, the partitions' included, within its 7 ns bound.
 Since the partitions' synchronizers take the clk reset through their bypass,
 the post-route repair gives each of their inputs a repeater chain of its own
 from the clk reset's source, in place of the full depth of that tree
-(runs/015). Inside the partition the bypassed reset is buffered by the
-flow's general repair, which leaves the flat bound missed (runs/015).
+(runs/015). Inside the partition the flow builds the same kind of tree for
+each reset source after global placement, but from ``sg13g2_buf_16`` cells
+above the leaves and behind a ``sg13g2_buf_16`` root, with the bypass input
+taken from the source net ahead of the tree, so that the bypassed reset
+crosses the partition in about half the depth of the general repair's
+buffering (runs/016).
 
 Modes
 =====

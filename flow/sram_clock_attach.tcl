@@ -57,7 +57,7 @@ if {![llength $candidates]} {
 }
 
 # nearest candidate to each SRAM
-set halo [expr {round([lindex $::env(MACRO_PLACE_HALO) 1] * $micron)}]
+set halo [expr {round($::env(STRIPE_HALO_UM) * $micron)}]
 set sram_pins {}
 foreach {iterm net_name} $::sram_clock_pins {
   dict lappend sram_pins [$iterm getInst] $iterm
