@@ -1,9 +1,11 @@
 # Every SRAM input needs about 1 ns of hold at the slow corner. Each SRAM's clock pins therefore
 # take a buffer of their own in front of them, driven by the nearest tree buffer whose clock
-# arrives 0.2 to 0.35 ns before the mean register arrival, and hold buffers cover the rest. That
-# tree buffer can stand 350 um away, and wired straight to the pins it gave them up to 219 ps of
-# slew, which the repair stage then mended with a leaf buffer late enough to break hold at 86
-# SRAM inputs (run 75).
+# arrives 0.3 to 0.45 ns before the mean register arrival, so that the pins receive it about
+# 0.2 to 0.35 ns early, and hold buffers cover the rest. Wired straight to the pins, a tree
+# buffer 350 um away gave them up to 219 ps of slew, and the repair stage's leaf buffers then
+# broke hold at 86 SRAM inputs (run 75). Behind their buffer and fed from a tree buffer 0.2 ns
+# early, the row buffer's pins came so late that their hold buffers congested global routing
+# (GRT-0232, run 76).
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
@@ -46,14 +48,14 @@ foreach inst [$block getInsts] {
       continue
     }
     set advance [expr {$mean - [sta::time_sta_ui [dict get $arrival clk slow]]}]
-    if {$advance >= 0.2 && $advance <= 0.35} {
+    if {$advance >= 0.3 && $advance <= 0.45} {
       lassign [$inst getLocation] x y
       lappend candidates [list $x $y $advance [$iterm getNet] [$inst getName]]
     }
   }
 }
 if {![llength $candidates]} {
-  utl::error FLW 911 "no tree buffer reaches 0.2 to 0.35 ns before the mean register arrival"
+  utl::error FLW 911 "no tree buffer reaches 0.3 to 0.45 ns before the mean register arrival"
 }
 
 # nearest candidate to each SRAM
@@ -100,3 +102,15 @@ dict for {sram iterms} $sram_pins {
   puts "[$sram getName]: clock from $name, [format %.3f $advance] ns early, [format %.0f [expr {double($distance) / $micron}]] um away"
 }
 estimate_parasitics -placement
+
+# advance at the SRAM clock pins
+dict for {sram iterms} $sram_pins {
+  set iterm [lindex $iterms 0]
+  set pin [get_pins [$sram getName]/[[$iterm getMTerm] getName]]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $arrival clk slow]} {
+    utl::error FLW 915 "no clk arrival at [get_full_name $pin]"
+  }
+  set advance [expr {$mean - [sta::time_sta_ui [dict get $arrival clk slow]]}]
+  puts "[$sram getName]: clock pins [format %.3f $advance] ns early"
+}
