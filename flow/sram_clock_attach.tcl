@@ -102,14 +102,3 @@ dict for {sram iterms} $sram_pins {
   puts "[$sram getName]: clock from $name, [format %.3f $advance] ns early, [format %.0f [expr {double($distance) / $micron}]] um away"
 }
 estimate_parasitics -placement
-
-# advance at the SRAM clock buffers
-dict for {sram iterms} $sram_pins {
-  set pin [get_pins sram_clock_[string map {. _} [$sram getName]]/X]
-  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  if {![dict exists $arrival clk slow]} {
-    utl::error FLW 915 "no clk arrival at [get_full_name $pin]"
-  }
-  set advance [expr {$mean - [sta::time_sta_ui [dict get $arrival clk slow]]}]
-  puts "[$sram getName]: clock buffer [format %.3f $advance] ns early"
-}
