@@ -92,7 +92,7 @@ dict for {sram iterms} $sram_pins {
   set buffer [odb::dbInst_create $block $master $buffer_name]
   $buffer setLocation $sram_x $y
   $buffer setPlacementStatus PLACED
-  set buffer_net [odb::dbNet_create $block $buffer_name]
+  set buffer_net [odb::dbNet_create $block ${buffer_name}_net]
   $buffer_net setSigType CLOCK
   [$buffer findITerm X] connect $buffer_net
   [$buffer findITerm A] connect $net
