@@ -172,12 +172,6 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
   }
 }
 
-# slew and capacitance with margin
-# Sign-off's slow corner reads every capacitance 12% above the flow's extraction, which left a
-# 500 um net of an sg13g2_xnor2_1 at 2.656 ns of slew against 2.507 and a capture register's
-# output at 307 fF against 300 (run 77).
-repair_design -slew_margin 30 -cap_margin 30
-
 route_changes $routed
 
 # SRAM input hold, on the rerouted layout
