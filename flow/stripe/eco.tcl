@@ -103,6 +103,25 @@ set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
 remove_fillers
 set routed [placement_snapshot]
 
+# long nets of weak drivers
+# Sign-off's slow corner reads every capacitance 12% above the flow's extraction, which left an
+# sg13g2_xnor2_1 on a 500 um net at 2.656 ns of slew against 2.507 and a register output at
+# 307 fF against 300 (run 77). weak_nets.tcl finds such nets against tighter limits, and each
+# gets an sg13g2_buf_8 beside its driver. General repair did worse, since it times its new nets
+# without wires (run 79), and extracting again in this session broke the wires for the router
+# (DRT-1010, run 80).
+exec $::env(OPENROAD_EXE) -exit -no_init -threads 1 flow/stripe/weak_nets.tcl \
+  >& $::env(LOG_DIR)/6_eco_weak_nets.log
+set file [open $::env(RESULTS_DIR)/6_eco_weak_nets.txt]
+foreach {net_name driver_name} [read $file] {
+  puts "driver buffer on $net_name"
+  set driver [get_pins $driver_name]
+  insert_buffer -net $net_name -buffer_cell sg13g2_buf_8 \
+    -location [location [sta::sta_to_db_inst [get_cells -of_objects $driver]]] \
+    -buffer_name [eco_name eco_drive $driver] -net_name [eco_name eco_drive $driver]
+}
+close $file
+
 # reset tree
 # One branch of rst_n serves the configuration registers and, 430 um further south, the region
 # map's capture registers on buf_1 and buf_2 cells, whose far pins see 0.8 ns of slew. Every
