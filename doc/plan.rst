@@ -660,9 +660,11 @@ Every SRAM's data is captured in a register at its pins with no logic before
 it. The register loads through a clock gate, so no enable multiplexer stands
 before its D pin. Every SRAM input needs much more hold than a flip-flop gives at the
 slow corner. The SRAM clock pins therefore receive the clock 0.2 to 0.3 ns
-before the mean register arrival: in the partition they hang on a branch
-taken early, close to the partition's clock pin, and at the top the trace
-FIFO memories have a root of their own that the balance sets 0.275 ns early.
+before the mean register arrival. In the partition each SRAM's clock pins
+have a buffer of their own in front of them, fed from the nearest tree
+buffer 0.3 to 0.45 ns early, so that a distant branch does not slow their
+edge (runs/016). At the top the trace FIFO memories have a root of their
+own that the balance sets 0.275 ns early.
 The SRAM clock never arrives later than its capture register's. The SRAM
 clock pins are kept off the register tree while that tree is built, and hold
 buffers cover the rest of the hold requirement.

@@ -751,3 +751,83 @@ corners. DRC is the router's count, or the kit's deck in a sign-off run.
      -
      -
      - 015_clock_balance_reset_bypass
+   * - 74
+     - ``tex_stripe``
+     - ``make signoff`` from a clean checkout of ``872a44f``: global routing stopped on ODB-0373, antenna repair on a held reset tree net
+     - +0.244 (global placement)
+     -
+     -
+     -
+     -
+     -
+     - 016_partition_reset_tree
+   * - 75
+     - ``tex_stripe``
+     - ``make signoff`` from a clean checkout of ``764d4b1``: repair stage put 86 delay cells at SRAM inputs after leaf buffers on the SRAM clock pins, and its detailed routing held 60 violations; stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - 016_partition_reset_tree
+   * - 76
+     - ``tex_stripe``
+     - run 75's folder on ``abc04c8``, from the clock tree: SRAM clock buffers fed 0.2 ns early, global routing stopped on GRT-0232 after hold repair at the row buffer
+     -
+     -
+     - -0.333 (row buffer, before repair)
+     -
+     -
+     -
+     - 016_partition_reset_tree
+   * - 77
+     - ``tex_stripe``
+     - run 75's folder on ``49799a7``, from the clock tree: routed, sign-off fails on the SRAM clock buffers' net names and on 3 slew and 1 capacitance pins
+     - +0.033
+     -
+     - +0.012
+     -
+     - clean
+     - 408,040
+     - 016_partition_reset_tree
+   * - 78
+     - ``tex_stripe``
+     - run 77's folder on ``e9e8b91`` while run 77's ``make`` still ran: void
+     -
+     -
+     -
+     -
+     -
+     -
+     - 016_partition_reset_tree
+   * - 79
+     - ``tex_stripe``
+     - probe on run 77's layout: general repair in the repair stage, not kept; 9 SRAM input pins over the slew limit
+     -
+     -
+     -
+     -
+     -
+     -
+     - 016_partition_reset_tree
+   * - 80
+     - ``tex_stripe``
+     - probe on run 77's layout: extraction in the repair stage, not kept; stopped on DRT-1010
+     -
+     -
+     -
+     -
+     -
+     -
+     - 016_partition_reset_tree
+   * - 81
+     - ``tex_stripe``
+     - probe on run 77's layout: ``weak_nets.tcl`` buffers 4 nets; electrical and slack checks pass
+     - +0.031
+     -
+     - +0.013
+     -
+     -
+     -
+     - 016_partition_reset_tree

@@ -215,8 +215,11 @@ foreach pin $memory_inputs {
 
 route_changes $rerouted
 
-if {[check_antennas]} {
-  repair_antennas
+# Sign-off's antenna check read a ratio of 201.22 against 200 on a buffered net that the flow's
+# check passed (run 82), so the repair works to a margin of 10%.
+set cells [llength [$block getInsts]]
+repair_antennas -ratio_margin 10
+if {[llength [$block getInsts]] > $cells} {
   detailed_route {*}$route_arguments
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
