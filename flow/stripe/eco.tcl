@@ -109,16 +109,27 @@ set routed [placement_snapshot]
 # 307 fF against 300 (run 77). weak_nets.tcl finds such nets against tighter limits, and each
 # gets an sg13g2_buf_8 beside its driver. General repair did worse, since it times its new nets
 # without wires (run 79), and extracting again in this session broke the wires for the router
-# (DRT-1010, run 80).
+# (DRT-1010, run 80). The buffer drives the long wire from one end, which put one load's gate
+# over the antenna rule (ratio 201.22 against 200, runs 82 and 83), so each load also gets a
+# diode beside it.
 exec $::env(OPENROAD_EXE) -exit -no_init -threads 1 flow/stripe/weak_nets.tcl \
   >& $::env(LOG_DIR)/6_eco_weak_nets.log
 set file [open $::env(RESULTS_DIR)/6_eco_weak_nets.txt]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 foreach {net_name driver_name} [read $file] {
   puts "driver buffer on $net_name"
   set driver [get_pins $driver_name]
+  set loads [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
   insert_buffer -net $net_name -buffer_cell sg13g2_buf_8 \
     -location [location [sta::sta_to_db_inst [get_cells -of_objects $driver]]] \
     -buffer_name [eco_name eco_drive $driver] -net_name [eco_name eco_drive $driver]
+  foreach load $loads {
+    set term [sta::sta_to_db_pin $load]
+    set diode [odb::dbInst_create $block $diode_master [eco_name eco_diode $load]]
+    $diode setLocation {*}[[$term getInst] getLocation]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$term getNet]
+  }
 }
 close $file
 
@@ -216,10 +227,11 @@ foreach pin $memory_inputs {
 route_changes $rerouted
 
 # Sign-off's antenna check read a ratio of 201.22 against 200 on a buffered net that the flow's
-# check passed (run 82), so the repair works to a margin of 10%.
-set cells [llength [$block getInsts]]
-repair_antennas -ratio_margin 10
-if {[llength [$block getInsts]] > $cells} {
+# check passed (run 82), so the repair works to a margin of 10%, for up to three rounds.
+for {set round 0} {$round < 3} {incr round} {
+  set cells [llength [$block getInsts]]
+  repair_antennas -ratio_margin 10
+  if {[llength [$block getInsts]] == $cells} break
   detailed_route {*}$route_arguments
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log

@@ -70,9 +70,9 @@ Sign-off lists no open item. Beyond it:
   partition through its bypass multiplexer and a chain of `sg13g2_buf_1` cells, 3.8 ns inside
   the partition. The partition's own sign-off and the top's (which sees the partition's view)
   both pass. After the release the top's part of the path is shorter and the miss is 0.184 ns
-  (runs/015). The rest needs a shallower reset tree in the partition; a probe at placement took
-  the path inside it from 3.89 to 1.86 ns (run 73), but the change rebuilds both levels and was
-  not made.
+  (runs/015). The partition's flow now builds a shallower reset tree of its own (runs/016),
+  which took the path inside it from 3.89 to 1.86 ns at placement (run 73). Flat timing has not
+  yet been run on a top built on that partition.
 - The routing stage's hold repair still leaves the pass-through's hold cells outside its fence,
   where their wires break the antenna rule; the post-route repair stage (`flow/top/eco.tcl`)
   moves them into the fence. The stage repairs setup on sign-off's parasitics only in its first
@@ -122,8 +122,15 @@ checks passed.
 | top sign-off setup and hold | +0.123 and +0.049 ns | +0.111 and +0.050 ns |
 | port skew of clk, slow (limit 0.5 ns) | 0.429 ns | 0.250 ns |
 
-`make signoff` has not run from a clean checkout with this stage, and the hand-off views and
-`doc/integration.rst` describe release 1.0. `make handoff` now also writes
+Later commits change the partition's flow (runs/016). It builds its reset trees after global
+placement like the top, from `sg13g2_buf_16` cells above the leaves and behind a
+`sg13g2_buf_16` root, with the bypass multiplexer's input on the source net. Each SRAM's clock
+pins get a buffer of their own, fed from a tree buffer 0.3 to 0.45 ns early. The repair stage
+buffers the long nets of weak drivers that sign-off's slow corner would put over a slew or
+capacitance limit, and repairs antennas to a 10% margin. PARTITION_RESULT
+
+`make signoff` has not run to its end from a clean checkout with these changes, and the
+hand-off views and `doc/integration.rst` describe release 1.0. `make handoff` now also writes
 `build/handoff/MANIFEST`; run 63's views got theirs afterwards from the same script.
 
 ## Layout of the repository
