@@ -496,9 +496,10 @@ from the clk reset's source, in place of the full depth of that tree
 (runs/015). Inside the partition the flow builds the same kind of tree for
 each reset source after global placement, but from ``sg13g2_buf_16`` cells
 above the leaves and behind a ``sg13g2_buf_16`` root, with the bypass input
-taken from the source net ahead of the tree, so that the bypassed reset
-crosses the partition in about half the depth of the general repair's
-buffering (runs/016).
+taken from the source net ahead of the tree (runs/016). At placement the
+bypassed reset then took 1.86 ns from the partition's ``rst_n`` pin to its
+last flip-flop, against 3.89 ns behind the general repair's buffering, by the
+placement's estimates (run 73, runs/015).
 
 Modes
 =====

@@ -831,3 +831,23 @@ corners. DRC is the router's count, or the kit's deck in a sign-off run.
      -
      -
      - 016_partition_reset_tree
+   * - 82
+     - ``tex_stripe``
+     - ``make signoff`` from a clean checkout of ``5e781be``: sign-off fails on one antenna net of the buffered long nets, ratio 201.22; stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - 016_partition_reset_tree
+   * - 83
+     - ``tex_stripe``
+     - run 82's folder on ``38db8e6``, from the repair stage: antenna repair at a 10% margin, same net fails; every other check that ended passes; stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - 016_partition_reset_tree
