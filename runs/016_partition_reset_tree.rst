@@ -110,3 +110,77 @@ load of a net that it buffers, and repeats its antenna repair up to three times 
 run 84, from the repair stage in the same folder). Every other check of run 83 that had ended
 when it was stopped passed: structure, equivalence, crossings, parasitics, electrical, slack,
 clocks, constraints and routing.
+
+Results
+-------
+
+Run 84 ends with every check passed but the record check, which fails because the figures moved
+from those of run 43 that ``runs/signoff.csv`` held::
+
+   SIGNOFF FAIL tex_stripe (not signed off): 29 passed; failed: record; not applicable: frozen,
+        rebuilt, levels, faults
+        fail cell_area_um2: 4.082e+05, recorded as 3.9979e+05 (within 8e+03)
+        fail setup_slack_ns: 0.031962, recorded as 0.18195 (within 0.148)
+
+Run 85 is ``signoff run --record`` on the same layout, on 6 threads. It renews the partition's
+figures in ``runs/signoff.csv`` and ends::
+
+   SIGNOFF PASS tex_stripe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+In shift mode the bypassed reset now crosses the partition in 2.046 ns on
+sign-off's extraction at the slow corner, from the ``rst_n`` port to the last reset pin::
+
+      1   22.3667    0.0589    0.0308   25.8721 ^ rst_n (in)
+      2  159.1293    0.0794    0.1435   26.0155 ^ input643/X (sg13g2_buf_16)
+      1   17.5955    0.1293    0.2513   26.2668 ^ _30789_/X (sg13g2_mux2_1)
+      1   79.3584    0.0527    0.1699   26.4367 ^ reset_tree_0_root/X (sg13g2_buf_16)
+     10  181.5055    0.0910    0.2002   27.3866 ^ reset_tree_0_1_39/X (sg13g2_buf_16)
+      5  233.8694    0.3806    0.4334   27.8200 ^ reset_tree_0_0_317/X (sg13g2_buf_4)
+                     0.4197    0.0981   27.9181 ^ u_intake.ring[253]$_DFF_PN0_/RESET_B
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 43
+     - Run 84
+   * - setup, slow
+     - +0.182 ns
+     - +0.032 ns
+   * - hold, fast
+     - +0.030 ns
+     - +0.012 ns
+   * - cell area
+     - 399,790 um2
+     - 408,198 um2
+   * - power virus, windowed
+     - 47.32 mW
+     - 47.15 mW
+   * - static drop, worst rail
+     - 0.160%
+     - 0.069%
+   * - bypassed reset from ``rst_n``, slow
+     - about 3.8 ns (run 71, flat)
+     - 2.046 ns
+
+The worst setup path now runs from the coefficient memory's capture register
+``u_coef0.read_data[0]``, whose output drives 162 fF with 1.02 ns of slew, to the lanes'
+products. Setup margin is smaller than in run 43, and hold at the fast corner too.
+
+Not checked or not met
+----------------------
+
+- The top has not been built on this partition yet. Run 84's ``make`` went on to the top's flow
+  with ``TOP_CORES=14``; its sign-off, flat timing, scan shift and hand-off views are not part of
+  this record. Whether flat shift-mode timing now passes is therefore not known. The
+  partition's part of the path is 1.75 ns shorter than in run 71, where the miss was 0.184 ns,
+  which is an estimate from two different extractions.
+- ``make signoff`` has not run to its end in one folder from a clean checkout of one commit.
+  Runs 82 to 84 used one folder over three commits, each remade from the stages whose inputs had
+  changed.
+- No layout picture or drop map of this partition is committed; ``runs/tex_stripe_drop_run43.png``
+  shows release 1.0's partition.
+- The SRAM clock advance at the pins behind their new buffers was not measured on its own. The
+  clock tree stage could not read the arrival at a buffer that it had just made, and two starts
+  of run 77 stopped there (FLW-0915) before the report was dropped.
+- The general repair of run 79 and the extraction of run 80 are not in the flow.

@@ -851,3 +851,23 @@ corners. DRC is the router's count, or the kit's deck in a sign-off run.
      -
      -
      - 016_partition_reset_tree
+   * - 84
+     - ``tex_stripe``
+     - run 82's folder on ``81e2992``, from the repair stage: diodes beside the buffered nets' loads; every check passes but the record, whose figures moved
+     - +0.032
+     -
+     - +0.012
+     -
+     - clean
+     - 408,198
+     - 016_partition_reset_tree
+   * - 85
+     - ``tex_stripe``
+     - ``signoff run --record`` on run 84's layout: ``SIGNOFF PASS``, 29 checks, figures renewed in ``runs/signoff.csv``
+     - +0.032
+     -
+     - +0.012
+     -
+     - clean
+     - 408,198
+     - 016_partition_reset_tree

@@ -28,8 +28,8 @@ block's own checks miss in release 1.0: the flat clk skew is 0.929 ns against 0.
 slow corner, and in flat timing of the shift mode `rst_n` misses its 7 ns limit by 0.948 ns
 (runs 59 and 63). The table gives release 1.0's figures, from the runs named in its last column
 (records in `runs/`, table in `runs/index.rst`). The work after the release is under After
-release 1.0. The partition's flow has changed since, and the partition built by the current
-flow has not yet passed sign-off.
+release 1.0. The partition's flow has changed since. The partition that it builds is signed
+off (run 85), but no top has been built on it yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -128,9 +128,17 @@ placement like the top, from `sg13g2_buf_16` cells above the leaves and behind a
 `sg13g2_buf_16` root, with the bypass multiplexer's input on the source net. Each SRAM's clock
 pins get a buffer of their own, fed from a tree buffer 0.3 to 0.45 ns early. The repair stage
 buffers the long nets of weak drivers that sign-off's slow corner would put over a slew or
-capacitance limit, and puts a diode beside each of their loads. The partition's sign-off has not
-yet passed with these changes: run 83 failed on one net's antenna ratio, 201.22 against 200,
-which the diodes of commit `81e2992` address (run 84).
+capacitance limit, and puts a diode beside each of their loads. On the partition built by
+commit `81e2992` (run 84) the whole sign-off run 85 ends `SIGNOFF PASS` with 29 checks passed,
+and renews the partition's figures in `runs/signoff.csv`. The top has not yet been built on this
+partition.
+
+| Figure | Release 1.0 (run 43) | Runs 84 and 85 |
+|---|---|---|
+| partition setup and hold | +0.182 and +0.030 ns | +0.032 and +0.012 ns |
+| partition power virus, windowed | 47.32 mW | 47.15 mW |
+| partition static drop, worst rail | 0.160% | 0.069% |
+| bypassed reset across the partition, slow | about 3.8 ns (run 71, flat) | 2.046 ns |
 
 `make signoff` has not run to its end from a clean checkout with these changes, and the
 hand-off views and `doc/integration.rst` describe release 1.0. `make handoff` now also writes
