@@ -167,6 +167,16 @@ The worst setup path now runs from the coefficient memory's capture register
 ``u_coef0.read_data[0]``, whose output drives 162 fF with 1.02 ns of slew, to the lanes'
 products. Setup margin is smaller than in run 43, and hold at the fast corner too.
 
+``runs/tex_stripe_routed_run84.png`` is the flow's final routing picture of run 84's partition
+before its repair stage, which adds or changes 44 cells. It was reduced with ``convert -resize 420x -colors
+128``, the first step of ``make image-stripe-routed``, whose ``pngquant`` step this machine
+lacks. ``runs/tex_stripe_drop_run85.png`` is the static drop map of run 85, drawn by
+``scripts/drop_map.py``::
+
+   rail   worst mV  worst %      x um      y um  mean mV  points  instance
+   VDD       0.626   0.0522   620.117   861.387    0.101  113971  wire7925
+   VSS       0.825   0.0688   662.640   260.430    0.102  113967  clkbuf_5_8_0_clk_regs
+
 Not checked or not met
 ----------------------
 
@@ -178,8 +188,6 @@ Not checked or not met
 - ``make signoff`` has not run to its end in one folder from a clean checkout of one commit.
   Runs 82 to 84 used one folder over three commits, each remade from the stages whose inputs had
   changed.
-- No layout picture or drop map of this partition is committed; ``runs/tex_stripe_drop_run43.png``
-  shows release 1.0's partition.
 - The SRAM clock advance at the pins behind their new buffers was not measured on its own. The
   clock tree stage could not read the arrival at a buffer that it had just made, and two starts
   of run 77 stopped there (FLW-0915) before the report was dropped.

@@ -137,7 +137,7 @@ partition.
 |---|---|---|
 | partition setup and hold | +0.182 and +0.030 ns | +0.032 and +0.012 ns |
 | partition power virus, windowed | 47.32 mW | 47.15 mW |
-| partition static drop, worst rail | 0.160% | 0.069% |
+| partition static drop, worst rail | 0.160% | 0.069% (VSS), map `runs/tex_stripe_drop_run85.png` |
 | bypassed reset across the partition, slow | about 3.8 ns (run 71, flat) | 2.046 ns |
 
 `make signoff` has not run to its end from a clean checkout with these changes, and the
