@@ -168,9 +168,9 @@ The worst setup path now runs from the coefficient memory's capture register
 products. Setup margin is smaller than in run 43, and hold at the fast corner too.
 
 ``runs/tex_stripe_routed_run84.png`` is the flow's final routing picture of run 84's partition
-before its repair stage, which adds or changes 44 cells. It was reduced with ``convert -resize 420x -colors
-128``, the first step of ``make image-stripe-routed``, whose ``pngquant`` step this machine
-lacks. ``runs/tex_stripe_drop_run85.png`` is the static drop map of run 85, drawn by
+before its repair stage, which adds or changes 44 cells. It was reduced with ``convert -resize
+420x -colors 128`` in place of the ``convert`` and ``pngquant`` steps of ``make
+image-stripe-routed``, since this machine lacks ``pngquant``. ``runs/tex_stripe_drop_run85.png`` is the static drop map of run 85, drawn by
 ``scripts/drop_map.py``::
 
    rail   worst mV  worst %      x um      y um  mean mV  points  instance
