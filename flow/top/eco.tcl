@@ -184,14 +184,7 @@ dict for {region mean} $means {
   puts [format "clk region %s: mean arrival %.3f ns at the slow corner, %.3f before" $region $mean [dict get $first $region]]
 }
 
-proc is_buffer {inst} {
-  set cell [get_lib_cells -quiet [[$inst getMaster] getName]]
-  expr {$cell ne "" && [[lindex $cell 0] is_buffer]}
-}
-
-proc is_diode {inst} {
-  expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"}
-}
+source $::env(TEX_ROOT)/flow/top/fence_inputs.tcl
 
 proc net_driver {net} {
   foreach term [$net getITerms] {
@@ -372,69 +365,8 @@ proc route_changes {snapshot} {
   detailed_route {*}$::route_arguments
 }
 
-# The buffers and delay cells between an input port and a register pin, with the diodes on
-# their nets, or nothing where the path forks or passes other logic.
-proc input_chain {term} {
-  set cells {}
-  set net [$term getNet]
-  while {$net ne "NULL"} {
-    foreach other [$net getITerms] {
-      if {[is_diode [$other getInst]]} { lappend cells [$other getInst] }
-    }
-    if {[llength [$net getBTerms]]} { return $cells }
-    set driver NULL
-    set loads 0
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      } elseif {![is_diode [$other getInst]]} {
-        incr loads
-      }
-    }
-    if {$driver eq "NULL" || $loads != 1 || ![is_buffer $driver] || [$driver getGroup] ne "NULL"} { return {} }
-    lappend cells $driver
-    set net NULL
-    foreach other [$driver getITerms] {
-      if {[$other isInputSignal]} { set net [$other getNet] }
-    }
-  }
-  return {}
-}
-
 # fenced registers' input paths
-# The pass-through's first stage stands in a fence by its ports, and the port buffers and hold
-# delay cells of its inputs were left outside it, up to 250 um away, where their wires broke the
-# antenna rule (run 52). They are moved into their register's fence, to the point nearest their
-# port, so that the port's own wire stays short. Only ports within 60 um of the fence count: a
-# scan chain that enters a fence runs from a port across the die.
-proc fence_point {group port} {
-  set fence [lindex [[$group getRegion] getBoundaries] 0]
-  set box [$port getBBox]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$fence xMin]), [$fence xMax])}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$fence yMin]), [$fence yMax] - 4 * $::dbu)}]
-  set distance [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
-  list $x $y $distance
-}
-
-set chained {}
-foreach group [$block getGroups] {
-  foreach register [$group getInsts] {
-    foreach term [$register getITerms] {
-      if {![$term isInputSignal] || [$term getNet] eq "NULL" || [[$term getNet] getSigType] ne "SIGNAL"} continue
-      set cells [input_chain $term]
-      if {![llength $cells]} continue
-      set port [lindex [[[[lindex $cells end] findITerm A] getNet] getBTerms] 0]
-      lassign [fence_point $group $port] x y distance
-      if {$distance > 60 * $dbu} continue
-      foreach inst $cells {
-        $group addInst $inst
-        $inst setLocation $x $y
-        lappend chained [$inst getName]
-      }
-    }
-  }
-}
-puts "cells moved into fences: [llength $chained]"
+set chained [fence_inputs]
 
 mend_antennas $antenna_report $chained
 join_fences $routed

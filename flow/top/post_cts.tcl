@@ -22,5 +22,7 @@ source $::env(TEX_ROOT)/constraints/tex_top/crossings.sdc
 source $::env(TEX_ROOT)/flow/clock_fanout.tcl
 estimate_parasitics -placement
 repair_timing_helper
+source [file join [file dirname [info script]] fence_inputs.tcl]
+fence_inputs
 detailed_placement
 check_placement -verbose

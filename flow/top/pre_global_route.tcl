@@ -12,3 +12,14 @@ if {[info commands ::tex_global_route] eq ""} {
     ::tex_global_route {*}$args
   }
 }
+
+# Repair in this stage adds hold delay cells on the pass-through's inputs and then legalizes
+# with detailed_placement, so each legalization first moves such cells into their fence.
+source [file join [file dirname [info script]] fence_inputs.tcl]
+if {[info commands ::tex_detailed_placement] eq ""} {
+  rename ::detailed_placement ::tex_detailed_placement
+  proc ::detailed_placement {args} {
+    fence_inputs
+    ::tex_detailed_placement {*}$args
+  }
+}
