@@ -871,3 +871,63 @@ corners. DRC is the router's count, or the kit's deck in a sign-off run.
      - clean
      - 408,198
      - 016_partition_reset_tree
+   * - 86
+     - ``tex_top``
+     - run 84's folder on ``027ce13``, resumed at detailed routing: 2,733 violations after eight rounds, stopped
+     -
+     -
+     -
+     - 194
+     - 2,733
+     -
+     - 017_top_fence_inputs
+   * - 87
+     - both
+     - ``make signoff`` in a clean clone of ``027ce13``: partition ``SIGNOFF PASS``, 30 checks; top stopped in detailed routing
+     - +0.032 (partition)
+     -
+     - +0.012 (partition)
+     - 194 (top)
+     -
+     -
+     - 017_top_fence_inputs
+   * - 88
+     - ``tex_top``
+     - run 86's folder with ``501a3c4``'s flow from detailed placement: input cells in the pass-through's fence, routed; flow's final report
+     - +0.256
+     -
+     - -0.373
+     - 0
+     - 0
+     - 499,593
+     - 017_top_fence_inputs
+   * - 89
+     - both
+     - ``make signoff`` in a clean clone of ``501a3c4``: partition ``SIGNOFF PASS``, 30 checks; top fails the record check alone, 30 checks; flat skew 0.761 ns
+     - +0.184 (top), +0.032 (partition)
+     -
+     - +0.055 (top), +0.012 (partition)
+     - 0 (top)
+     - clean
+     - 500,373 (top)
+     - 017_top_fence_inputs
+   * - 90
+     - ``tex_top``
+     - ``signoff run --record`` on run 89's layout: ``SIGNOFF PASS``, 30 checks, figures renewed in ``runs/signoff.csv``
+     - +0.184
+     -
+     - +0.055
+     -
+     - clean
+     - 500,373
+     - 017_top_fence_inputs
+   * - 91
+     - ``tex_top``
+     - probe on a copy of run 89's folder from the repair stage: a partition steps back one balance buffer; flat skew 0.743 ns, not kept
+     -
+     -
+     -
+     -
+     -
+     -
+     - 017_top_fence_inputs

@@ -8,52 +8,48 @@ copies of the stripe partition `tex_stripe` (128 wells wide each) and 18 SRAMs i
 specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, and the review
 of the plan is `doc/design_review.rst`.
 
-![Routed top level](runs/tex_top_routed_run58.png)
+![Routed top level](runs/tex_top_routed_run89.png)
 
-The picture shows the signed-off top level (run 58, runs/013): the west column with the AHB
+The picture shows the routed top level of run 89 (runs/017): the west column with the AHB
 bridge, JTAG and configuration logic, the four partitions with their 38.88 um channels and the
 wide TopMetal1 straps in them, the north strip, and the south strip with the two trace FIFO
 memories and the pass-through's pins in the gap between them. The routed partition is
-`runs/tex_stripe_routed_run35.png`.
+`runs/tex_stripe_routed_run84.png`.
 
 ## Status
 
-Both levels are signed off, and commit `eb33791` is release 1.0 (see Release). The partition's
-whole sign-off run 43 ends `SIGNOFF PASS` with the windowed power virus. The top's whole sign-off
-run 58, on the route of run 56 after the post-route repair stage (run 57), ends `SIGNOFF PASS`
-with 30 checks passed, and `signoff run --release` passes at both levels (run 60). `make
-signoff` from a clean checkout of `eb33791` (run 63) gave both verdicts again with the same
-figures, and a top equal to run 57's byte for byte. `signoff/pending` is empty. Two of the
-block's own checks miss in release 1.0: the flat clk skew is 0.929 ns against 0.7 ns at the
-slow corner, and in flat timing of the shift mode `rst_n` misses its 7 ns limit by 0.948 ns
-(runs 59 and 63). The table gives release 1.0's figures, from the runs named in its last column
-(records in `runs/`, table in `runs/index.rst`). The work after the release is under After
-release 1.0. The partition's flow has changed since. The partition that it builds is signed
-off (run 85), but no top has been built on it yet.
+Both levels are signed off on commit `501a3c4`. `make signoff` from a clean clone of that commit
+(run 89) gave `SIGNOFF PASS` on the partition with 30 checks passed, and on the top every check
+but the record, whose figures had moved since release 1.0. The top's sign-off run again on the
+same layout with `--record` (run 90) ends `SIGNOFF PASS` with 30 checks passed and renews the
+top's figures in `runs/signoff.csv`. `signoff/pending` is empty. One of the block's own checks
+misses: the flat clk skew is 0.761 ns against 0.7 ns at the slow corner (run 89). Flat timing
+meets setup and hold in every mode, including the shift-mode reset path that missed in release
+1.0. The table gives the figures of runs 89 and 90 unless its last column names another run
+(records in `runs/`, table in `runs/index.rst`). The last release is 1.0 (see Release).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk period, partition | 7.407 ns | setup +0.182 ns, hold +0.030 ns | sign-off, run 43 (runs/011), again in runs 49, 53 and 60 |
-| clk period, top | 7.407 ns | setup +0.123 ns (trace merge), hold +0.049 ns (fast, pass-through input) | sign-off, run 58 (runs/013) |
+| clk period, partition | 7.407 ns | setup +0.032 ns, hold +0.012 ns | sign-off, run 89 (runs/017), as in run 85 |
+| clk period, top | 7.407 ns | setup +0.184 ns, hold +0.055 ns | sign-off, runs 89 and 90 |
 | throughput (`bench_wells_per_kcycle`) | at least 356 | 501 | bench workload, 8 lanes |
 | lanes | 6 to 8 | 8 | runs/001 |
-| partition cells (planned 17,000, ceiling 34,000) | 51,000 at synthesis | 19,473 at synthesis | sign-off, run 43 |
-| power virus, windowed to the busy frames | | partition 47.32 mW, top 256.07 mW | sign-off, runs 43 and 58 |
-| partition static drop | 0.4% | 0.160% (1.92 mV) on VSS, 0.070% on VDD | sign-off, run 43; map `runs/tex_stripe_drop_run43.png` |
-| top static drop | 1.2% | VSS 0.856% (10.3 mV), VDD 0.848% (10.2 mV) | sign-off, run 58; map `runs/tex_top_drop_run58.png` |
-| drop summed at 1.25 times the power | 2% | VSS 1.27%, VDD 1.15% | runs 43 and 58 |
-| supply taps | | 28.9 to 42.8 mA each, 213.4 mA a rail | `scripts/tap_currents.py`, run 58 |
-| channels between partitions | 40 um | 38.88 um each | `scripts/check_floorplan_top.tcl`, run 56 |
-| outline | die area at most 8,100,000 um2, aspect 2.8 to 3.2 (top), 1.2 to 1.4 (partition) | 8,074,508 um2 and 3.000; 1,113,000 um2 and 1.298 | sign-off goals, runs 43 and 58 |
-| partition DRC, LVS, antennas | clean | clean | sign-off, run 43 |
-| top DRC, LVS, antennas | clean | clean (the kit's main rules) | sign-off, run 58 |
-| coverage, lines and branches | 90% | top 100% and 100% (CI), partition 97.8% and 94.6% (after exclusions, run 43) | CI and run 43 |
-| mutants, top | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | CI |
-| mutants, partition | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | sign-off, run 43 |
-| flat clk skew and insertion delay | 0.7 ns, 5.1 ns | 0.929 ns and 3.621 ns at the slow corner (skew missed), 0.385 ns and 1.633 ns at the fast | `scripts/flat_timing.sh`, run 59 |
-| flat timing, every mode | met | func and mbist met; shift setup -0.948 ns from `rst_n` (4,404 endpoints) | `scripts/flat_timing.sh`, run 59 |
-| scan shift, routed netlists | every chain | top 8 chains, 15,605 flip-flops; partition 4 chains, 2,883 | `tests/scan_shift.py`, runs 57 and 35 |
-| edge bank arbitration | every offset, 4-cycle bound | 352 sums, 48 collisions, bound held | `tests/edge_bank.sh`, CI |
+| partition cells (planned 17,000, ceiling 34,000) | 51,000 at synthesis | 19,473 at synthesis | sign-off, run 89 |
+| power virus, windowed to the busy frames | | partition 47.15 mW, top 255.25 mW | sign-off, runs 89 and 90 |
+| partition static drop | 0.4% | 0.069% (0.83 mV) on VSS, 0.052% on VDD | sign-off, run 89; map `runs/tex_stripe_drop_run85.png` (run 85) |
+| top static drop | 1.2% | VSS 0.853% (10.24 mV), VDD 0.845% (10.14 mV) | sign-off, run 89; map `runs/tex_top_drop_run89.png` |
+| drop summed at 1.25 times the power | 2% | VSS 1.15%, VDD 1.12% | run 89 |
+| supply taps | | 28.8 to 42.6 mA each, 212.7 mA a rail | `scripts/tap_currents.py`, run 89 |
+| channels between partitions | 40 um | 38.88 um each | `scripts/check_floorplan_top.tcl`, run 89 |
+| outline | die area at most 8,100,000 um2, aspect 2.8 to 3.2 (top), 1.2 to 1.4 (partition) | 8,074,508 um2 and 3.000; 1,113,000 um2 and 1.298 | sign-off goals, run 89 |
+| partition DRC, LVS, antennas | clean | clean | sign-off, run 89 |
+| top DRC, LVS, antennas | clean | clean (the kit's main rules) | sign-off, runs 89 and 90 |
+| coverage, lines and branches | 90% | top 100% and 100%, partition 97.8% and 94.6% (after exclusions) | sign-off, run 89 |
+| mutants, each level | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | sign-off, run 89 |
+| flat clk skew and insertion delay | 0.7 ns, 5.1 ns | 0.761 ns and 3.337 ns at the slow corner (skew missed), 0.380 ns and 1.539 ns at the fast | `scripts/flat_timing.sh`, run 89 |
+| flat timing, every mode | met | met; worst setup +0.032 ns (func, slow), shift +1.465 ns, worst hold +0.012 ns | `scripts/flat_timing.sh`, run 89 |
+| scan shift, routed netlists | every chain | top 8 chains, 15,605 flip-flops; partition 4 chains, 2,883 | `tests/scan_shift.py`, run 89 |
+| edge bank arbitration | every offset, 4-cycle bound | 352 sums, 48 collisions, bound held | `tests/edge_bank.sh`, CI and run 89 |
 
 RTL freeze: the RTL was frozen at commit `7c5f3e7`. One change followed, for a sign-off report:
 the configuration return is registered in the west column (commit `1386db7`, run 33's path
@@ -63,25 +59,18 @@ report).
 
 Sign-off lists no open item. Beyond it:
 
-- Flat clk skew misses in release 1.0: the partitions' clock pins arrive 0.34 ns apart on the
-  extracted route, although their regions met within 0.132 ns on the global route, each
-  partition's sinks spread over 0.587 ns, and the top's own registers over 0.814 ns (runs/013).
-  The repair stage after the release meets it (0.656 ns, runs/015).
-- Flat shift-mode timing misses from `rst_n`: with `scan_mode` high the reset enters each
-  partition through its bypass multiplexer and a chain of `sg13g2_buf_1` cells, 3.8 ns inside
-  the partition. The partition's own sign-off and the top's (which sees the partition's view)
-  both pass. After the release the top's part of the path is shorter and the miss is 0.184 ns
-  (runs/015). The partition's flow now builds a shallower reset tree of its own (runs/016),
-  which took the path inside it from 3.89 to 1.86 ns at placement (run 73). Flat timing has not
-  yet been run on a top built on that partition.
-- The routing stage's hold repair still leaves the pass-through's hold cells outside its fence,
-  where their wires break the antenna rule; the post-route repair stage (`flow/top/eco.tcl`)
-  moves them into the fence. The stage repairs setup on sign-off's parasitics only in its first
-  round.
+- Flat clk skew misses: 0.761 ns against 0.7 ns at the slow corner (run 89). Inside a partition
+  the sinks spread over 0.56 ns, since its SRAM clocks come 0.3 to 0.45 ns early, which leaves
+  0.14 ns for the partitions' clock pins and the top's own registers. The repair stage balances
+  the partitions' pins one buffer at a time, 0.13 to 0.29 ns a step, and left `u_stripe_1` 0.16
+  ns before the others. A step back, tried in probe run 91, made it as late (0.743 ns); a finer
+  step is needed (runs/017).
+- The routing stage's hold repair still leaves hold cells of the pixel inputs outside any fence,
+  in the north strip beside the pass-through's fence. The pass-through's own input cells now
+  stand in its fence from placement on (runs/017).
 - `make signoff` does not share every product between its steps: ORFS merges the partition's GDS
-  again in each step, and in the hand-off step that changed the partition views' content stamp,
-  so the top's sign-off extraction and repair stage ran a second time, with the same result
-  byte for byte (run 63, runs/014).
+  again in each step, and the new file's header dates change the content stamp of the top's
+  route, so the hand-off step runs the top's extraction and repair stage again (runs 63 and 89).
 - The top's DRC runs the kit's main rules only. The extra rules are left out at the top, as at a
   release, since two of their parts ran for almost three hours there without ending (runs/010).
 - The antennas that the flow places beside the partitions' inputs are not seen by sign-off, and
@@ -92,56 +81,54 @@ Sign-off lists no open item. Beyond it:
 - The edge bank's link holding queue is never filled by the top's bench, because the stripes run
   in lockstep; its branches are the partition's uncovered code. The collision is exercised by the
   unit test `tests/edge_bank.sh` alone.
-- The top's general mutant bar is met with no margin (26 of 30).
+- The general mutant bar is met with no margin at both levels (26 of 30).
 - The bench's guarded assertions in the partition can fire on random start values before reset
   has acted; the bench gives every reset an edge at power-up, which another bench must also do.
 - `make image-stripe-routed` uses `pngquant`, which this machine lacks; the pictures of runs/011
-  to runs/013 were reduced with ImageMagick alone.
+  to runs/017 were reduced with ImageMagick alone.
 
 ## Release
 
 Release 1.0 is commit `eb33791`. It is signed off at both levels: `signoff run` ends `SIGNOFF
 PASS` on the partition (run 43) and on the top (run 58), `signoff run --release` passes at both
 levels (run 60), and `make signoff` from a clean checkout of that commit reproduced both verdicts
-and the figures of the table above (run 63, runs/014). Two of the block's own checks miss in it,
-the flat clk skew and flat shift-mode timing from `rst_n` (Open items).
+and its figures (run 63, runs/014). Two of the block's own checks miss in it, the flat clk skew
+(0.929 ns) and flat shift-mode timing from `rst_n` (-0.948 ns). No release has been made since;
+`signoff run --release` has not been run on commit `501a3c4`.
 
 ## After release 1.0
 
 Commit `67ff48f` extends the top's post-route repair stage (runs/015). On sign-off's extraction
 it brings the partitions' clock pins to their common mean arrival and the top's clock regions
 into the partitions' spread, and gives the partitions' reset synchronizers repeater chains of
-their own. On the route of run 56 the top's whole sign-off run 70 ends `SIGNOFF PASS` with 31
+their own. On release 1.0's route the top's whole sign-off run 70 ends `SIGNOFF PASS` with 31
 checks passed.
-
-| Figure | Release 1.0 | After (runs 69 to 71) |
-|---|---|---|
-| flat clk skew, slow (limit 0.7 ns) | 0.929 ns | 0.656 ns |
-| flat clk insertion delay, slow (limit 5.1 ns) | 3.621 ns | 3.525 ns |
-| flat setup, func, slow | +0.120 ns | +0.040 ns |
-| flat setup, shift, slow | -0.948 ns, 4,404 endpoints | -0.184 ns, 160 endpoints |
-| top sign-off setup and hold | +0.123 and +0.049 ns | +0.111 and +0.050 ns |
-| port skew of clk, slow (limit 0.5 ns) | 0.429 ns | 0.250 ns |
 
 Later commits change the partition's flow (runs/016). It builds its reset trees after global
 placement like the top, from `sg13g2_buf_16` cells above the leaves and behind a
 `sg13g2_buf_16` root, with the bypass multiplexer's input on the source net. Each SRAM's clock
 pins get a buffer of their own, fed from a tree buffer 0.3 to 0.45 ns early. The repair stage
 buffers the long nets of weak drivers that sign-off's slow corner would put over a slew or
-capacitance limit, and puts a diode beside each of their loads. On the partition built by
-commit `81e2992` (run 84) the whole sign-off run 85 ends `SIGNOFF PASS` with 29 checks passed,
-and renews the partition's figures in `runs/signoff.csv`. The top has not yet been built on this
-partition.
+capacitance limit, and puts a diode beside each of their loads.
 
-| Figure | Release 1.0 (run 43) | Runs 84 and 85 |
-|---|---|---|
-| partition setup and hold | +0.182 and +0.030 ns | +0.032 and +0.012 ns |
-| partition power virus, windowed | 47.32 mW | 47.15 mW |
-| partition static drop, worst rail | 0.160% | 0.069% (VSS), map `runs/tex_stripe_drop_run85.png` |
-| bypassed reset across the partition, slow | about 3.8 ns (run 71, flat) | 2.046 ns |
+The top built on that partition did not route at first: the pass-through's port buffers and hold
+delay cells stood outside its exclusive fence and crowded the north strip, and detailed routing
+held 2,733 violations (run 86). Commit `501a3c4` moves them into the fence at placement, after
+the tree's repair and in global routing, and the top's global route then ends with no overflow
+(runs/017). Runs 89 and 90 sign off both levels on that commit.
 
-`make signoff` has not run to its end from a clean checkout with these changes, and the
-hand-off views and `doc/integration.rst` describe release 1.0. `make handoff` now also writes
+| Figure | Release 1.0 | After (runs 69 to 71) | Runs 89 and 90 |
+|---|---|---|---|
+| partition setup and hold | +0.182 and +0.030 ns | as release 1.0 | +0.032 and +0.012 ns |
+| top sign-off setup and hold | +0.123 and +0.049 ns | +0.111 and +0.050 ns | +0.184 and +0.055 ns |
+| flat setup, shift, slow | -0.948 ns, 4,404 endpoints | -0.184 ns, 160 endpoints | +1.465 ns |
+| flat setup, func, slow | +0.120 ns | +0.040 ns | +0.032 ns |
+| flat clk skew, slow (limit 0.7 ns) | 0.929 ns | 0.656 ns | 0.761 ns |
+| flat clk insertion delay, slow (limit 5.1 ns) | 3.621 ns | 3.525 ns | 3.337 ns |
+| top power virus, windowed | 256.07 mW | | 255.25 mW |
+| top static drop, worst rail | 0.856% (VSS) | | 0.853% (VSS) |
+
+The hand-off views and `doc/integration.rst` describe release 1.0. `make handoff` also writes
 `build/handoff/MANIFEST`; run 63's views got theirs afterwards from the same script.
 
 ## Layout of the repository
@@ -189,9 +176,8 @@ with the partition's views, in `build/handoff/`, listed in its `MANIFEST` with t
 the run given as `HANDOFF_RUN` and each file's SHA-256; the integration notes are
 `doc/integration.rst`). Each step runs even when an earlier one fails. `SIGNOFF_CORES` (12 by
 default) sets each sign-off run's cores and `SIGNOFF_ARGS` adds arguments such as `--record`.
-From a clean checkout of release 1.0 with 6 cores for the partition and sign-off and 8 for the
-top, the top's sign-off verdict came after 3 hours 34 minutes and the own checks after 3 hours 45
-minutes (run 63). The drop maps
+From a clean clone of `501a3c4` with 8 cores for each step, the top's sign-off verdict came
+after 2 hours 10 minutes and the flat timing after 2 hours 16 minutes (run 89). The drop maps
 in `runs/` are drawn by `scripts/drop_map.py` from a sign-off folder, and
 `scripts/tap_currents.py` gives each supply tap's current from one. Other targets: `make finish-stripe`,
 `make eco-stripe` (the edits on the routed partition, which its sign-off reads), `make
