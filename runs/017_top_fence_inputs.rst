@@ -192,7 +192,8 @@ Not done or not known
 
 * The flat clk skew of 0.761 ns at the slow corner misses its 0.7 ns limit on run 89's layouts.
   Every other target of both levels is met there.
-* Run 89's hand-off step was stopped (see above), and ``make handoff`` was run again on its
-  folder afterwards.
+* Run 89's hand-off step was stopped (see above), and no hand-off views were made from runs 89
+  and 90. A later ``make handoff`` on run 89's folder was stopped too, in its repeat of the top's
+  repair stage, to free its cores for run 92.
 * The pixel inputs still have their hold delay cells beside the north strip's other logic,
   since the pixel distributor has no fence.

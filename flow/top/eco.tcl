@@ -180,6 +180,46 @@ for {set round 0} {$round < 6} {incr round} {
   set means [region_means]
   puts "clk balance round $round: $changed"
 }
+
+# A balance buffer moves a region by 0.13 to 0.29 ns, more than a partition's window, and the
+# loop above left u_stripe_1 0.16 ns before the others, for a flat skew of 0.761 ns (run 89); a
+# step back made it as late (run 91). A partition still outside its window therefore has the
+# balance buffers before its root resized one at a time, which keeps their wires and so their
+# extracted parasitics, for as long as each change brings it nearer the centre.
+proc balance_chain {root} {
+  set chain {}
+  set inst $root
+  while {1} {
+    set driver ""
+    foreach term [[[$inst findITerm A] getNet] getITerms] {
+      if {[$term isOutputSignal]} { set driver [$term getInst] }
+    }
+    if {$driver eq "" || ![string match clock_balance_*_buffer [$driver getName]]} { return $chain }
+    lappend chain $driver
+    set inst $driver
+  }
+}
+
+dict for {region mean} $means {
+  if {![string match u_stripe_* $region] || abs($mean - $centre) <= 0.07} continue
+  set sizes [expr {$mean < $centre ? {sg13g2_buf_2 sg13g2_buf_1} : {sg13g2_buf_8 sg13g2_buf_16}}]
+  set best $mean
+  foreach size $sizes {
+    foreach buffer [balance_chain [dict get $::clock_roots $region]] {
+      if {abs($best - $centre) <= 0.07} break
+      set old [[$buffer getMaster] getName]
+      replace_cell [get_cells [$buffer getName]] $size
+      set trial [dict get [region_means] $region]
+      if {abs($trial - $centre) < abs($best - $centre)} {
+        puts [format "clk balance resize: %s %s %s to %s, %.3f ns to %.3f ns" $region [$buffer getName] $old $size $best $trial]
+        set best $trial
+      } else {
+        replace_cell [get_cells [$buffer getName]] $old
+      }
+    }
+  }
+}
+set means [region_means]
 dict for {region mean} $means {
   puts [format "clk region %s: mean arrival %.3f ns at the slow corner, %.3f before" $region $mean [dict get $first $region]]
 }

@@ -128,7 +128,8 @@ the tree's repair and in global routing, and the top's global route then ends wi
 | top power virus, windowed | 256.07 mW | | 255.25 mW |
 | top static drop, worst rail | 0.856% (VSS) | | 0.853% (VSS) |
 
-The hand-off views and `doc/integration.rst` describe release 1.0. `make handoff` also writes
+The hand-off views and `doc/integration.rst` describe release 1.0; no hand-off views were made
+from runs 89 and 90. `make handoff` also writes
 `build/handoff/MANIFEST`; run 63's views got theirs afterwards from the same script.
 
 ## Layout of the repository
