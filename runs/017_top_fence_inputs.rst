@@ -1,12 +1,14 @@
 Top on the current partition
 ============================
 
-This record covers runs 86 to 91, the first tops built on the partition of runs/016. Run 84's
+This record covers runs 86 to 93, the first tops built on the partition of runs/016. Run 84's
 ``make signoff`` had gone on from the partition into the top and was cut off in the top's
 detailed routing. That routing did not converge, and the cause lay in the top's own flow: the
 pass-through's input buffers and hold delay cells stood outside its fence. Moved into the
 fence, they let the top route cleanly, and ``make signoff`` from a clean clone signs off both
-levels (run 89).
+levels (run 89). The flat clk skew then missed by 0.061 ns. Resizing the balance buffers before
+a partition's clock pin met it, and the top's sign-off passed again on that layout (runs 92 and
+93).
 
 Runs 86 and 87
 --------------
@@ -153,10 +155,8 @@ That leaves 0.14 ns of the limit for the partitions' pins and the top's own regi
      - 0.656 and 3.525 ns
      - 0.761 and 3.337 ns
 
-The drop map ``runs/tex_top_drop_run89.png`` is drawn by ``scripts/drop_map.py`` from run 89's
-sign-off folder. The worst drop is 10.24 mV on VSS in ``u_stripe_2`` and 10.14 mV on VDD in
-``u_stripe_3``. The layout picture ``runs/tex_top_routed_run89.png`` is the flow's final routing
-picture of the repair stage, reduced with ``convert -resize 640x -colors 128``.
+Run 89's worst drop is 10.24 mV on VSS in ``u_stripe_2`` and 10.14 mV on VDD in
+``u_stripe_3``.
 
 ``make signoff`` did not end by itself. Its hand-off step merged the partition's GDS again, as
 ORFS does at each call of its finishing stage, and the new file's header dates changed the
@@ -180,20 +180,93 @@ The flat clock tree on the probe's extraction::
    latest   u_stripe_1/u_intake.fifo[140]$_DFF_PN0_/CLK
 
 The partitions' pins came at 1.53, 1.69, 1.52 and 1.54 ns: ``u_stripe_1`` was now late by
-about as much as it had been early. The flat timing of this probe did not run cleanly. It read
-the netlist and parasitics of a sign-off run with ``--only parasitics``, and 7,008 of the
-parasitics' nets, the antenna diodes' among them, were not in that netlist, so each mode stopped
-with an error and only the clock tree figures above came out, with those nets unannotated. The
-change was not kept. A whole buffer is too coarse a step for a window of 0.14 ns, so the next
-attempt needs a finer one, such as sizing the balance buffer that drives a partition's root.
+about as much as it had been early. Flat timing met setup and hold in every mode. Its first
+attempt read the repair stage's netlist with the parasitics of a sign-off run with ``--only
+parasitics``, whose 7,008 nets of antenna diodes and others that netlist lacks stopped each mode
+with an error; the second read that sign-off run's own netlist and ran cleanly. The change was
+not kept.
+
+Run 92, balance buffers resized
+-------------------------------
+
+A whole buffer is too coarse a step for a window of 0.14 ns. Probe run 92 (``701d7c2``) resizes
+instead the balance buffers before the root of a partition that the loop leaves outside its
+window, one at a time, first to ``sg13g2_buf_2`` and then to ``sg13g2_buf_1`` for a partition
+that is early, and to ``sg13g2_buf_8`` and ``sg13g2_buf_16`` for one that is late. A change is
+kept while it brings the partition nearer the centre. Resizing keeps the buffers' wires, and so
+the extracted parasitics that the stage measures on. On a copy of run 89's folder, from the
+repair stage::
+
+   clk balance resize: u_stripe_1 clock_balance_49_buffer sg13g2_buf_4 to sg13g2_buf_2, 3.056 ns to 3.094 ns
+   clk balance resize: u_stripe_1 clock_balance_50_buffer sg13g2_buf_4 to sg13g2_buf_2, 3.094 ns to 3.138 ns
+   clk balance resize: u_stripe_1 clock_balance_49_buffer sg13g2_buf_2 to sg13g2_buf_1, 3.138 ns to 3.245 ns
+
+After the stage's incremental routing ``u_stripe_1`` measured 3.071 ns on the stage's own
+figures, against 3.123 to 3.141 ns for the others. On the sign-off extraction the partitions'
+pins came at 1.52, 1.48, 1.52 and 1.54 ns, and the flat clock tree met its limits::
+
+   corner parasitics  flops srams      min      max     mean     skew flop_skew insertion  result
+   slow  extracted   15507    48    2.681    3.337    3.051    0.656    0.573     3.337  PASS
+   fast  extracted   15507    48    1.191    1.539    1.369    0.348    0.348     1.539  PASS
+
+Flat timing met setup and hold in every mode, with worst setup +0.032 ns (func, slow) and worst
+hold +0.012 ns (fast). The stage's estimate of the three resizes, +0.189 ns, was about twice
+what its measure on the repaired route gave against run 89, +0.097 ns. The partition therefore
+ended inside its window although the estimate had put it past the centre. The cause of the
+estimate's error was not looked into.
+
+.. list-table:: Flat clk tree at the slow corner
+   :header-rows: 1
+
+   * - Figure
+     - Run 89
+     - Run 91
+     - Run 92
+   * - ``u_stripe_1`` clock pin, against the other three
+     - 1.42 against 1.52 to 1.59 ns
+     - 1.69 against 1.52 to 1.54 ns
+     - 1.48 against 1.52 to 1.54 ns
+   * - skew (limit 0.7 ns)
+     - 0.761 ns
+     - 0.743 ns
+     - 0.656 ns
+   * - insertion delay (limit 5.1 ns)
+     - 3.337 ns
+     - 3.450 ns
+     - 3.337 ns
+
+Run 93, the top's sign-off on run 92
+------------------------------------
+
+Run 93 ran the top's whole sign-off with ``--record`` on run 92's layout, with the partition's
+views of run 89, in the same folder and on the same commit. It ends::
+
+   SIGNOFF PASS tex_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+and renews the top's rows of ``runs/signoff.csv``. The figures differ from run 90's in the fourth
+digit or less: setup +0.184 ns, hold +0.055 ns, 255.24 mW, and static drop 0.853% on VSS and
+0.845% on VDD. On the same databases the scan shift simulation passed every chain at both
+levels, and the four-state simulation, the edge bank test and flat timing passed, with the flat
+clock tree as in run 92 (skew 0.656 ns, insertion delay 3.337 ns at the slow corner). The top's
+floorplan check passed on its placed database, which the repair stage does not change. The
+partition's sign-off of run 89 stands for its databases, which this folder holds unchanged.
+
+The drop map ``runs/tex_top_drop_run93.png`` is drawn by ``scripts/drop_map.py`` from run 93's
+sign-off folder. The layout picture ``runs/tex_top_routed_run92.png`` is the flow's final routing
+picture of run 92's repair stage, reduced with ``convert -resize 640x -colors 128``.
 
 Not done or not known
 ---------------------
 
-* The flat clk skew of 0.761 ns at the slow corner misses its 0.7 ns limit on run 89's layouts.
-  Every other target of both levels is met there.
-* Run 89's hand-off step was stopped (see above), and no hand-off views were made from runs 89
-  and 90. A later ``make handoff`` on run 89's folder was stopped too, in its repeat of the top's
+* ``make signoff`` has not run whole from a clean checkout of ``701d7c2``. Run 89 ran it from
+  ``501a3c4``, and runs 92 and 93 remade the top from its repair stage in a copy of run 89's
+  folder.
+* The steps of ``make signoff`` still do not share every product: each merges the partition's
+  GDS again, and the top's repair stage then runs again (run 89).
+* No hand-off views were made from runs 89 to 93. Run 89's hand-off step was stopped (see
+  above), and a later ``make handoff`` on its folder was stopped too, in its repeat of the top's
   repair stage, to free its cores for run 92.
+* The resizing met the partitions' window on the route although its own estimate had put
+  ``u_stripe_1`` past the centre (run 92).
 * The pixel inputs still have their hold delay cells beside the north strip's other logic,
   since the pixel distributor has no fence.

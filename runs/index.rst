@@ -931,3 +931,23 @@ corners. DRC is the router's count, or the kit's deck in a sign-off run.
      -
      -
      - 017_top_fence_inputs
+   * - 92
+     - ``tex_top``
+     - probe on a copy of run 89's folder from the repair stage, ``701d7c2``: balance buffers before ``u_stripe_1`` resized; flat skew 0.656 ns, flat timing met
+     -
+     -
+     -
+     -
+     -
+     -
+     - 017_top_fence_inputs
+   * - 93
+     - ``tex_top``
+     - ``signoff run --record`` on run 92's layout: ``SIGNOFF PASS``, 30 checks, figures renewed; scan shift, four-state, edge bank and flat timing pass
+     - +0.184
+     -
+     - +0.055
+     -
+     - clean
+     - 500,361
+     - 017_top_fence_inputs

@@ -8,9 +8,9 @@ copies of the stripe partition `tex_stripe` (128 wells wide each) and 18 SRAMs i
 specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, and the review
 of the plan is `doc/design_review.rst`.
 
-![Routed top level](runs/tex_top_routed_run89.png)
+![Routed top level](runs/tex_top_routed_run92.png)
 
-The picture shows the routed top level of run 89 (runs/017): the west column with the AHB
+The picture shows the routed top level of runs 92 and 93 (runs/017): the west column with the AHB
 bridge, JTAG and configuration logic, the four partitions with their 38.88 um channels and the
 wide TopMetal1 straps in them, the north strip, and the south strip with the two trace FIFO
 memories and the pass-through's pins in the gap between them. The routed partition is
@@ -18,38 +18,39 @@ memories and the pass-through's pins in the gap between them. The routed partiti
 
 ## Status
 
-Both levels are signed off on commit `501a3c4`. `make signoff` from a clean clone of that commit
-(run 89) gave `SIGNOFF PASS` on the partition with 30 checks passed, and on the top every check
-but the record, whose figures had moved since release 1.0. The top's sign-off run again on the
-same layout with `--record` (run 90) ends `SIGNOFF PASS` with 30 checks passed and renews the
-top's figures in `runs/signoff.csv`. `signoff/pending` is empty. One of the block's own checks
-misses: the flat clk skew is 0.761 ns against 0.7 ns at the slow corner (run 89). Flat timing
-meets setup and hold in every mode, including the shift-mode reset path that missed in release
-1.0. The table gives the figures of runs 89 and 90 unless its last column names another run
-(records in `runs/`, table in `runs/index.rst`). The last release is 1.0 (see Release).
+Both levels are signed off, and the block's own checks pass on the same databases. The partition
+was built by `make signoff` from a clean clone of commit `501a3c4` (run 89), whose sign-off ends
+`SIGNOFF PASS` with 30 checks passed. The top is that run's top after the repair stage of commit
+`701d7c2` (run 92), which differs from `501a3c4` in that stage alone. Its whole sign-off with
+`--record` (run 93) ends `SIGNOFF PASS` with 30 checks passed and renews the top's figures in
+`runs/signoff.csv`. On those databases the scan shift of every chain, the four-state simulation,
+the edge bank test, the top's floorplan check and flat timing in every mode pass, and the flat
+clk skew is 0.656 ns against 0.7 ns. `signoff/pending` is empty. `make signoff` has not run
+whole from a clean checkout of `701d7c2`. The table gives the figures of runs 89 to 93 (records
+in `runs/`, table in `runs/index.rst`). The last release is 1.0 (see Release).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | clk period, partition | 7.407 ns | setup +0.032 ns, hold +0.012 ns | sign-off, run 89 (runs/017), as in run 85 |
-| clk period, top | 7.407 ns | setup +0.184 ns, hold +0.055 ns | sign-off, runs 89 and 90 |
+| clk period, top | 7.407 ns | setup +0.184 ns, hold +0.055 ns | sign-off, run 93 |
 | throughput (`bench_wells_per_kcycle`) | at least 356 | 501 | bench workload, 8 lanes |
 | lanes | 6 to 8 | 8 | runs/001 |
 | partition cells (planned 17,000, ceiling 34,000) | 51,000 at synthesis | 19,473 at synthesis | sign-off, run 89 |
-| power virus, windowed to the busy frames | | partition 47.15 mW, top 255.25 mW | sign-off, runs 89 and 90 |
+| power virus, windowed to the busy frames | | partition 47.15 mW, top 255.24 mW | sign-off, runs 89 and 93 |
 | partition static drop | 0.4% | 0.069% (0.83 mV) on VSS, 0.052% on VDD | sign-off, run 89; map `runs/tex_stripe_drop_run85.png` (run 85) |
-| top static drop | 1.2% | VSS 0.853% (10.24 mV), VDD 0.845% (10.14 mV) | sign-off, run 89; map `runs/tex_top_drop_run89.png` |
-| drop summed at 1.25 times the power | 2% | VSS 1.15%, VDD 1.12% | run 89 |
-| supply taps | | 28.8 to 42.6 mA each, 212.7 mA a rail | `scripts/tap_currents.py`, run 89 |
-| channels between partitions | 40 um | 38.88 um each | `scripts/check_floorplan_top.tcl`, run 89 |
-| outline | die area at most 8,100,000 um2, aspect 2.8 to 3.2 (top), 1.2 to 1.4 (partition) | 8,074,508 um2 and 3.000; 1,113,000 um2 and 1.298 | sign-off goals, run 89 |
+| top static drop | 1.2% | VSS 0.853% (10.24 mV), VDD 0.845% (10.14 mV) | sign-off, run 93; map `runs/tex_top_drop_run93.png` |
+| drop summed at 1.25 times the power | 2% | VSS 1.15%, VDD 1.12% | runs 89 and 93 |
+| supply taps | | 28.8 to 42.6 mA each, 212.7 mA a rail | `scripts/tap_currents.py`, run 93 |
+| channels between partitions | 40 um | 38.88 um each | `scripts/check_floorplan_top.tcl`, runs 89 and 93 |
+| outline | die area at most 8,100,000 um2, aspect 2.8 to 3.2 (top), 1.2 to 1.4 (partition) | 8,074,508 um2 and 3.000; 1,113,000 um2 and 1.298 | sign-off goals, runs 89 and 93 |
 | partition DRC, LVS, antennas | clean | clean | sign-off, run 89 |
-| top DRC, LVS, antennas | clean | clean (the kit's main rules) | sign-off, runs 89 and 90 |
-| coverage, lines and branches | 90% | top 100% and 100%, partition 97.8% and 94.6% (after exclusions) | sign-off, run 89 |
-| mutants, each level | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | sign-off, run 89 |
-| flat clk skew and insertion delay | 0.7 ns, 5.1 ns | 0.761 ns and 3.337 ns at the slow corner (skew missed), 0.380 ns and 1.539 ns at the fast | `scripts/flat_timing.sh`, run 89 |
-| flat timing, every mode | met | met; worst setup +0.032 ns (func, slow), shift +1.465 ns, worst hold +0.012 ns | `scripts/flat_timing.sh`, run 89 |
-| scan shift, routed netlists | every chain | top 8 chains, 15,605 flip-flops; partition 4 chains, 2,883 | `tests/scan_shift.py`, run 89 |
-| edge bank arbitration | every offset, 4-cycle bound | 352 sums, 48 collisions, bound held | `tests/edge_bank.sh`, CI and run 89 |
+| top DRC, LVS, antennas | clean | clean (the kit's main rules) | sign-off, run 93 |
+| coverage, lines and branches | 90% | top 100% and 100%, partition 97.8% and 94.6% (after exclusions) | sign-off, runs 89 and 93 |
+| mutants, each level | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | sign-off, runs 89 and 93 |
+| flat clk skew and insertion delay | 0.7 ns, 5.1 ns | 0.656 ns and 3.337 ns at the slow corner, 0.348 ns and 1.539 ns at the fast | `scripts/flat_timing.sh`, run 93 |
+| flat timing, every mode | met | met; worst setup +0.032 ns (func, slow), shift +1.467 ns, worst hold +0.012 ns | `scripts/flat_timing.sh`, run 93 |
+| scan shift, routed netlists | every chain | top 8 chains, 15,605 flip-flops; partition 4 chains, 2,883 | `tests/scan_shift.py`, run 93 |
+| edge bank arbitration | every offset, 4-cycle bound | 352 sums, 48 collisions, bound held | `tests/edge_bank.sh`, CI and run 93 |
 
 RTL freeze: the RTL was frozen at commit `7c5f3e7`. One change followed, for a sign-off report:
 the configuration return is registered in the west column (commit `1386db7`, run 33's path
@@ -59,12 +60,11 @@ report).
 
 Sign-off lists no open item. Beyond it:
 
-- Flat clk skew misses: 0.761 ns against 0.7 ns at the slow corner (run 89). Inside a partition
-  the sinks spread over 0.56 ns, since its SRAM clocks come 0.3 to 0.45 ns early, which leaves
-  0.14 ns for the partitions' clock pins and the top's own registers. The repair stage balances
-  the partitions' pins one buffer at a time, 0.13 to 0.29 ns a step, and left `u_stripe_1` 0.16
-  ns before the others. A step back, tried in probe run 91, made it as late (0.743 ns); a finer
-  step is needed (runs/017).
+- The flat clk skew has 0.044 ns of margin. Inside a partition the sinks spread over 0.56 ns,
+  since its SRAM clocks come 0.3 to 0.45 ns early, which leaves 0.14 ns for the partitions'
+  clock pins and the top's own registers. The repair stage now resizes the balance buffers
+  before a partition's clock pin where a whole buffer is too coarse a step, and its estimate of
+  that change was twice what the route gave (run 92, runs/017).
 - The routing stage's hold repair still leaves hold cells of the pixel inputs outside any fence,
   in the north strip beside the pass-through's fence. The pass-through's own input cells now
   stand in its fence from placement on (runs/017).
@@ -94,7 +94,7 @@ PASS` on the partition (run 43) and on the top (run 58), `signoff run --release`
 levels (run 60), and `make signoff` from a clean checkout of that commit reproduced both verdicts
 and its figures (run 63, runs/014). Two of the block's own checks miss in it, the flat clk skew
 (0.929 ns) and flat shift-mode timing from `rst_n` (-0.948 ns). No release has been made since;
-`signoff run --release` has not been run on commit `501a3c4`.
+`signoff run --release` has not been run on commit `701d7c2`.
 
 ## After release 1.0
 
@@ -115,21 +115,24 @@ The top built on that partition did not route at first: the pass-through's port 
 delay cells stood outside its exclusive fence and crowded the north strip, and detailed routing
 held 2,733 violations (run 86). Commit `501a3c4` moves them into the fence at placement, after
 the tree's repair and in global routing, and the top's global route then ends with no overflow
-(runs/017). Runs 89 and 90 sign off both levels on that commit.
+(runs/017). Runs 89 and 90 sign off both levels on that commit, and the flat clk skew misses at
+0.761 ns. Commit `701d7c2` resizes the balance buffers before a partition's clock pin in the
+top's repair stage, and the top's sign-off on that layout passes with the skew met (runs 92 and
+93).
 
-| Figure | Release 1.0 | After (runs 69 to 71) | Runs 89 and 90 |
+| Figure | Release 1.0 | After (runs 69 to 71) | Runs 89 to 93 |
 |---|---|---|---|
 | partition setup and hold | +0.182 and +0.030 ns | as release 1.0 | +0.032 and +0.012 ns |
 | top sign-off setup and hold | +0.123 and +0.049 ns | +0.111 and +0.050 ns | +0.184 and +0.055 ns |
-| flat setup, shift, slow | -0.948 ns, 4,404 endpoints | -0.184 ns, 160 endpoints | +1.465 ns |
+| flat setup, shift, slow | -0.948 ns, 4,404 endpoints | -0.184 ns, 160 endpoints | +1.467 ns |
 | flat setup, func, slow | +0.120 ns | +0.040 ns | +0.032 ns |
-| flat clk skew, slow (limit 0.7 ns) | 0.929 ns | 0.656 ns | 0.761 ns |
+| flat clk skew, slow (limit 0.7 ns) | 0.929 ns | 0.656 ns | 0.656 ns (0.761 ns in run 89) |
 | flat clk insertion delay, slow (limit 5.1 ns) | 3.621 ns | 3.525 ns | 3.337 ns |
-| top power virus, windowed | 256.07 mW | | 255.25 mW |
+| top power virus, windowed | 256.07 mW | | 255.24 mW |
 | top static drop, worst rail | 0.856% (VSS) | | 0.853% (VSS) |
 
 The hand-off views and `doc/integration.rst` describe release 1.0; no hand-off views were made
-from runs 89 and 90. `make handoff` also writes
+from runs 89 to 93. `make handoff` also writes
 `build/handoff/MANIFEST`; run 63's views got theirs afterwards from the same script.
 
 ## Layout of the repository
