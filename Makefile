@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all ci synth-stripe floorplan-stripe place-stripe finish-stripe eco-stripe floorplan-check \
+.PHONY: all ci synth-stripe floorplan-stripe place-stripe route-stripe finish-stripe eco-stripe floorplan-check \
   early-stripe bench-stripe image-stripe image-stripe-routed abstract-stripe signoff-stripe clean-stripe \
   signoff checks handoff FORCE
 all: signoff
@@ -38,8 +38,18 @@ floorplan-stripe: synth-stripe
 place-stripe: floorplan-stripe
 	$(STRIPE_ORFS) place
 
-finish-stripe: place-stripe
-	$(STRIPE_ORFS) finish
+# ORFS merges the GDS at every call of its finish target, since the merge depends on a phony
+# target, and each merge writes new dates into the GDS header. The flow is therefore called up to
+# the final report, and the merge runs only when the final DEF's content changes.
+STRIPE_LOGS = $(STRIPE_WORK)/logs/ihp-sg13g2/tex_stripe/base
+route-stripe: place-stripe
+	$(STRIPE_ORFS) $(STRIPE_LOGS)/6_report.log $(STRIPE_RESULTS)/6_final.v $(STRIPE_RESULTS)/6_final.sdc
+finish-stripe: $(STAMPS)/gds-stripe
+$(STAMPS)/gds-stripe.sha256: route-stripe
+	@+$(STAMP) $@ $(STRIPE_RESULTS)/6_final.def -- $(TOOL_SETTINGS)
+$(STAMPS)/gds-stripe: $(STAMPS)/gds-stripe.sha256 $(call force_if_missing,$(STRIPE_RESULTS)/6_final.gds)
+	$(STRIPE_ORFS) do-gds
+	touch $@
 
 floorplan-check: place-stripe
 	$(STRIPE_ORFS) RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan run

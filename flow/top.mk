@@ -12,7 +12,8 @@ TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/tex_top/eco
 TOP_ROUTE = $(TOP_WORK)/route
 
 .PHONY: top-synth top-early top-floorplan top-place top-image top-route top-eco-parasitics top-eco \
-  top-finish top-abstract signoff-top handoff top-clean top-synth-flow top-place-flow top-finish-flow
+  top-finish top-abstract signoff-top handoff top-clean top-synth-flow top-place-flow top-finish-flow \
+  top-gds
 
 # The top's flow goes by dates and does not see from which stage of the partition its views come.
 # When that stage changes, the views are made newer than the top's results.
@@ -48,10 +49,20 @@ $(STAMPS)/top-place: $(STAMPS)/top-place.sha256 $(call force_if_missing,$(TOP_WO
 	cp -p $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/tex_top.placed.odb
 	touch $@
 
+# as for the partition, the GDS is merged only when the final DEF or the partition's views change
+TOP_LOGS = $(TOP_WORK)/logs/ihp-sg13g2/tex_top/base
 top-finish-flow: top-place
-	$(TOP_ORFS) finish
+	$(TOP_ORFS) $(addprefix $(CURDIR)/,$(TOP_LOGS)/6_report.log $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc)
+top-gds: $(STAMPS)/top-gds
+$(STAMPS)/top-gds.sha256: top-finish-flow
+	@+$(STAMP) $@ $(TOP_RESULTS)/6_final.def $(STRIPE_VIEW_FILES) $(wildcard $(STRIPE_VIEWS)/6_final.gds) \
+	  -- STRIPE_VIEWS=$(STRIPE_VIEWS) $(TOOL_SETTINGS)
+$(STAMPS)/top-gds: $(STAMPS)/top-gds.sha256 $(call force_if_missing,$(TOP_RESULTS)/6_final.gds)
+	$(TOP_ORFS) do-gds
+	touch $@
+
 top-route: $(STAMPS)/top-route
-$(STAMPS)/top-route.sha256: top-finish-flow
+$(STAMPS)/top-route.sha256: top-gds
 	@+$(STAMP) $@ $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds
 $(STAMPS)/top-route: $(STAMPS)/top-route.sha256 \
   $(call force_if_missing,$(TOP_ROUTE)/tex_top.final.odb $(TOP_ROUTE)/tex_top.final.gds)
