@@ -98,24 +98,24 @@ drop figures hold only when the parent connects all twelve.
    N3   4,101.6   north
    ===  ========  ==============
 
-At the power virus the block draws 256.07 mW (run 58), 213.4 mA a rail, with
+At the power virus the block draws 255.24 mW (run 93), 212.7 mA a rail, with
 the SRAM accesses that the workload does not make added as Koyukuk-TEX
 Specification, section SRAM duty and power virus, derives. The current of
 each tap below is the current that leaves its source square in sign-off's
-solution (``scripts/tap_currents.py`` on run 58), which sums to the rail's
+solution (``scripts/tap_currents.py`` on run 93), which sums to the rail's
 current. The parent sizes its feed for 1.25 times these currents.
 
-.. table:: Tap currents at the power virus (run 58)
+.. table:: Tap currents at the power virus (run 93)
 
    ===  ===========  ===========
    Tap  VDD (mA)     VSS (mA)
    ===  ===========  ===========
-   S1   34.26        34.23
-   S2   32.51        28.85
-   S3   29.58        30.34
-   N1   37.42        38.78
-   N2   38.85        38.45
-   N3   40.77        42.76
+   S1   34.15        34.12
+   S2   32.42        28.76
+   S3   29.47        30.23
+   N1   37.33        38.68
+   N2   38.66        38.29
+   N3   40.67        42.63
    ===  ===========  ===========
 
 Drop left to the parent
@@ -130,10 +130,10 @@ section IR drop). The parent may add, at 1.25 times the power:
 
 .. code-block:: text
 
-   VDD   24 mV - 1.25 x (10.17 mV + 0.84 mV) = 10.2 mV
-   VSS   24 mV - 1.25 x (10.27 mV + 1.92 mV) = 8.8 mV
+   VDD   24 mV - 1.25 x (10.14 mV + 0.63 mV) = 10.5 mV
+   VSS   24 mV - 1.25 x (10.24 mV + 0.83 mV) = 10.2 mV
 
-The top's figures are from run 58 and the partition's from run 43. Both
+The top's figures are from run 93 and the partition's from run 89. Both
 levels are within their shares. The two worst drops
 need not lie in one place, so their sum keeps the parent's figure on the safe
 side. The block's two limits make up the whole
@@ -158,16 +158,16 @@ column (Koyukuk-TEX Specification, section Clock tree).
    ===============================  ======  ==================
    Figure                           Corner  Value
    ===============================  ======  ==================
-   ``clk`` mean register arrival    slow    3.074 ns (run 58)
-   ``clk`` mean register arrival    fast    1.361 ns (run 58)
-   ``clk`` insertion delay, flat    slow    3.621 ns (run 59)
-   ``clk`` insertion delay, flat    fast    1.633 ns (run 59)
-   ``clk`` skew, flat               slow    0.929 ns (run 59)
-   ``clk`` skew, flat               fast    0.385 ns (run 59)
-   ``hclk`` mean register arrival   slow    0.634 ns (run 58)
-   ``hclk`` mean register arrival   fast    0.256 ns (run 58)
-   ``tck`` mean register arrival    slow    0.869 ns (run 58)
-   ``tck`` mean register arrival    fast    0.375 ns (run 58)
+   ``clk`` mean register arrival    slow    3.126 ns (run 93)
+   ``clk`` mean register arrival    fast    1.391 ns (run 93)
+   ``clk`` insertion delay, flat    slow    3.337 ns (run 93)
+   ``clk`` insertion delay, flat    fast    1.539 ns (run 93)
+   ``clk`` skew, flat               slow    0.656 ns (run 93)
+   ``clk`` skew, flat               fast    0.348 ns (run 93)
+   ``hclk`` mean register arrival   slow    0.585 ns (run 93)
+   ``hclk`` mean register arrival   fast    0.240 ns (run 93)
+   ``tck`` mean register arrival    slow    0.955 ns (run 93)
+   ``tck`` mean register arrival    fast    0.410 ns (run 93)
    ===============================  ======  ==================
 
 The mean register arrivals are those of the top's port registers, from its sign-off run.
@@ -175,10 +175,10 @@ The flat figures cover every register and SRAM clock pin of the top and the
 four partitions, against limits of 5.1 ns for the insertion delay and 0.7 ns
 for the skew (Koyukuk-TEX Timing, section Clock skew and insertion delay).
 The skew limit is the block's own, from its ``clk`` pin to its sinks, and
-the parent has no share in it. At the slow corner the block misses it: the
-partitions' registers arrive 3.013 to 3.354 ns on average and their clock
-pins 1.479 to 1.821 ns after the ``clk`` pin, and the top's own registers
-spread over 0.814 ns (run 59, runs/013).
+the parent has no share in it. The block meets both, with 0.044 ns of margin
+on the skew at the slow corner. There the partitions' clock pins arrive 1.483
+to 1.536 ns after the ``clk`` pin, each partition's sinks spread over 0.56 ns
+after it, and the top's own registers spread over 0.573 ns (run 93).
 
 Every port budget counts from the mean arrival of its clock at the block's
 registers, and the hand-off SDC carries that reference. The parent's
@@ -267,9 +267,9 @@ synchronizer pass its raw reset.
    7       ``hclk``  the top's ``hclk`` flip-flops                  98
    ======  ========  =============================================  ======================
 
-The lengths are those of the routed netlists of runs 47 and 35, which the
-scan shift simulation shifted through every chain, 15,605 flip-flops in 3,184
-cycles at 40 ns (Koyukuk-TEX Verification, section Scan shift simulation).
+The lengths are those of the routed netlists of run 95, which the scan shift
+simulation shifted through every chain, 15,605 flip-flops in 3,184 cycles at
+40 ns (Koyukuk-TEX Verification, section Scan shift simulation).
 
 To shift, the tester sets ``scan_en`` and ``scan_mode`` to 1, holds
 ``rst_n`` and ``hresetn`` at 1, holds ``trst_n`` and ``tck`` at 0 so that
@@ -363,24 +363,24 @@ that it reports.
                ``tex_stripe_*.lib``
    ==========  ===========================  ==================================================
 
-The views of release 1.0 were built by ``make signoff`` from a clean
-checkout of commit ``eb33791`` (run 63): the repaired top of that run, equal
-to run 57's, with the SPEF of its sign-off run, and the partition of the same
-run. ``build/handoff/MANIFEST`` names the commit and the run and gives each
-file's SHA-256. The figures in these notes are release 1.0's. Later commits change the
-top's post-route repair and with it the clock arrivals above (runs/015), and
-views built from them differ from these notes.
+The views of release 1.1 were built by ``make signoff`` from a clean
+checkout of commit ``75ca299`` (run 95): the repaired top of that run, equal
+to run 92's, with the SPEF of its sign-off run, and the partition of the same
+run, equal to run 89's. ``build/handoff/MANIFEST`` names the commit and the
+run and gives each file's SHA-256. The figures in these notes are release
+1.1's, from runs 89, 93 and 95 on those databases.
 
 Not checked
 ===========
 
-- Both levels are signed off (runs 43 and 58), but two of the block's own
-  checks miss in release 1.0: the flat ``clk`` skew (0.929 ns against 0.7 ns
-  at the slow corner) and, in flat timing of the shift mode, ``rst_n`` into
-  the partitions' reset trees (-0.948 ns against its 7 ns limit, runs 59
-  and 63).
+- The kit's antenna deck, with a diode or driver counted only where the
+  etched layer or one below joins it, marks 4 gates in the partition and 20
+  in the top, at ratios of 200.1 to 1,170.6 against 200. Sign-off's antenna
+  check passes. Among the marked nets are the links between partitions,
+  which have no diode, and a tied east link input of ``u_stripe_3`` (run 97).
+- The flat ``clk`` skew is met with 0.044 ns of margin at the slow corner.
 - The hand-off views in ``build/handoff`` come from whichever databases
-  ``make handoff`` last built; the tap currents and drops above are run 58's.
+  ``make handoff`` last built; the tap currents and drops above are run 93's.
 - Sign-off judges static drop only. Current density in the taps, the ring
   and the straps is not checked.
 - The Liberty views are not compared with the layout's timing. They are
@@ -391,8 +391,7 @@ Not checked
   parent needs the partition's sign-off extraction.
 - Only scan shift is constrained and simulated. No capture cycle is timed
   and no test patterns are delivered.
-- The top's DRC runs the kit's main rules without the extra rules, and the
-  stricter antenna deck was not run on the top's GDS.
+- The top's DRC runs the kit's main rules without the extra rules.
 - The clock offset and hold between the parent's interface registers and
   the block's are the parent's to check. The block times its ports against
   outside registers clocked at its own mean arrival.

@@ -951,3 +951,43 @@ corners. DRC is the router's count, or the kit's deck in a sign-off run.
      - clean
      - 500,361
      - 017_top_fence_inputs
+   * - 94
+     - both
+     - ``make signoff`` on a clean clone of ``f403126``: stopped with the session in the partition's floorplan, no result
+     -
+     -
+     -
+     -
+     -
+     -
+     - 018_make_signoff_release
+   * - 95
+     - both
+     - ``make signoff`` on a clean clone of ``75ca299``: ``SIGNOFF PASS`` at both levels (30 and 31 checks), own checks pass, hand-off views written; databases equal to runs 89 and 92
+     - +0.184 (top), +0.032 (partition)
+     -
+     - +0.055, +0.012
+     -
+     - clean
+     - 500,361
+     - 018_make_signoff_release
+   * - 96
+     - both
+     - ``signoff run --release`` on run 92's folder at ``75ca299``: ``SIGNOFF PASS`` at both levels
+     - +0.184 (top), +0.032 (partition)
+     -
+     - +0.055, +0.012
+     -
+     - clean
+     -
+     - 018_make_signoff_release
+   * - 97
+     - both
+     - ``scripts/strict_antenna.py`` on run 95's GDS: 4 gates marked in the partition, 20 in the top with the partitions
+     -
+     -
+     -
+     -
+     - 20 gates over a ratio of 200
+     -
+     - 018_make_signoff_release

@@ -10,7 +10,8 @@ of the plan is `doc/design_review.rst`.
 
 ![Routed top level](runs/tex_top_routed_run92.png)
 
-The picture shows the routed top level of runs 92 and 93 (runs/017): the west column with the AHB
+The picture shows the routed top level of run 92 (runs/017), which run 95 rebuilt byte for byte
+from a clean checkout (runs/018): the west column with the AHB
 bridge, JTAG and configuration logic, the four partitions with their 38.88 um channels and the
 wide TopMetal1 straps in them, the north strip, and the south strip with the two trace FIFO
 memories and the pass-through's pins in the gap between them. The routed partition is
@@ -18,39 +19,40 @@ memories and the pass-through's pins in the gap between them. The routed partiti
 
 ## Status
 
-Both levels are signed off, and the block's own checks pass on the same databases. The partition
-was built by `make signoff` from a clean clone of commit `501a3c4` (run 89), whose sign-off ends
-`SIGNOFF PASS` with 30 checks passed. The top is that run's top after the repair stage of commit
-`701d7c2` (run 92), which differs from `501a3c4` in that stage alone. Its whole sign-off with
-`--record` (run 93) ends `SIGNOFF PASS` with 30 checks passed and renews the top's figures in
-`runs/signoff.csv`. On those databases the scan shift of every chain, the four-state simulation,
-the edge bank test, the top's floorplan check and flat timing in every mode pass, and the flat
-clk skew is 0.656 ns against 0.7 ns. `signoff/pending` is empty. `make signoff` has not run
-whole from a clean checkout of `701d7c2`. The table gives the figures of runs 89 to 93 (records
-in `runs/`, table in `runs/index.rst`). The last release is 1.0 (see Release).
+Both levels are signed off, and the block's own checks pass on the same databases. `make
+signoff` from a clean clone of commit `75ca299` (run 95, runs/018) built both levels, ended
+`SIGNOFF PASS` on the partition with 30 checks passed and on the top with 31, the record check
+among them, passed every own check and wrote the hand-off views. Its databases are equal byte
+for byte to those of runs 89 (partition) and 92 (top), and the top's figures to those that run
+93 recorded in `runs/signoff.csv`. The scan shift of every chain, the four-state simulation, the
+edge bank test, the top's floorplan check and flat timing in every mode pass, and the flat clk
+skew is 0.656 ns against 0.7 ns. `signoff run --release` passes at both levels (run 96).
+`signoff/pending` is empty. The table gives the figures of these runs (records in `runs/`, table
+in `runs/index.rst`). The last release is 1.1 (see Release).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk period, partition | 7.407 ns | setup +0.032 ns, hold +0.012 ns | sign-off, run 89 (runs/017), as in run 85 |
-| clk period, top | 7.407 ns | setup +0.184 ns, hold +0.055 ns | sign-off, run 93 |
+| clk period, partition | 7.407 ns | setup +0.032 ns, hold +0.012 ns | sign-off, runs 89 and 95 |
+| clk period, top | 7.407 ns | setup +0.184 ns, hold +0.055 ns | sign-off, runs 93 and 95 |
 | throughput (`bench_wells_per_kcycle`) | at least 356 | 501 | bench workload, 8 lanes |
 | lanes | 6 to 8 | 8 | runs/001 |
-| partition cells (planned 17,000, ceiling 34,000) | 51,000 at synthesis | 19,473 at synthesis | sign-off, run 89 |
-| power virus, windowed to the busy frames | | partition 47.15 mW, top 255.24 mW | sign-off, runs 89 and 93 |
+| partition cells (planned 17,000, ceiling 34,000) | 51,000 at synthesis | 19,473 at synthesis | sign-off, runs 89 and 95 |
+| power virus, windowed to the busy frames | | partition 47.15 mW, top 255.24 mW | sign-off, runs 89, 93 and 95 |
 | partition static drop | 0.4% | 0.069% (0.83 mV) on VSS, 0.052% on VDD | sign-off, run 89; map `runs/tex_stripe_drop_run85.png` (run 85) |
 | top static drop | 1.2% | VSS 0.853% (10.24 mV), VDD 0.845% (10.14 mV) | sign-off, run 93; map `runs/tex_top_drop_run93.png` |
 | drop summed at 1.25 times the power | 2% | VSS 1.15%, VDD 1.12% | runs 89 and 93 |
 | supply taps | | 28.8 to 42.6 mA each, 212.7 mA a rail | `scripts/tap_currents.py`, run 93 |
 | channels between partitions | 40 um | 38.88 um each | `scripts/check_floorplan_top.tcl`, runs 89 and 93 |
 | outline | die area at most 8,100,000 um2, aspect 2.8 to 3.2 (top), 1.2 to 1.4 (partition) | 8,074,508 um2 and 3.000; 1,113,000 um2 and 1.298 | sign-off goals, runs 89 and 93 |
-| partition DRC, LVS, antennas | clean | clean | sign-off, run 89 |
-| top DRC, LVS, antennas | clean | clean (the kit's main rules) | sign-off, run 93 |
+| partition DRC, LVS, antennas | clean | clean | sign-off, runs 89 and 95 |
+| top DRC, LVS, antennas | clean | clean (the kit's main rules) | sign-off, runs 93 and 95 |
+| antennas, stricter deck | | partition 4 gates, top 20 gates over a ratio of 200 | `scripts/strict_antenna.py`, run 97 |
 | coverage, lines and branches | 90% | top 100% and 100%, partition 97.8% and 94.6% (after exclusions) | sign-off, runs 89 and 93 |
 | mutants, each level | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | sign-off, runs 89 and 93 |
-| flat clk skew and insertion delay | 0.7 ns, 5.1 ns | 0.656 ns and 3.337 ns at the slow corner, 0.348 ns and 1.539 ns at the fast | `scripts/flat_timing.sh`, run 93 |
-| flat timing, every mode | met | met; worst setup +0.032 ns (func, slow), shift +1.467 ns, worst hold +0.012 ns | `scripts/flat_timing.sh`, run 93 |
-| scan shift, routed netlists | every chain | top 8 chains, 15,605 flip-flops; partition 4 chains, 2,883 | `tests/scan_shift.py`, run 93 |
-| edge bank arbitration | every offset, 4-cycle bound | 352 sums, 48 collisions, bound held | `tests/edge_bank.sh`, CI and run 93 |
+| flat clk skew and insertion delay | 0.7 ns, 5.1 ns | 0.656 ns and 3.337 ns at the slow corner, 0.348 ns and 1.539 ns at the fast | `scripts/flat_timing.sh`, runs 93 and 95 |
+| flat timing, every mode | met | met; worst setup +0.032 ns (func, slow), shift +1.467 ns, worst hold +0.012 ns | `scripts/flat_timing.sh`, runs 93 and 95 |
+| scan shift, routed netlists | every chain | top 8 chains, 15,605 flip-flops; partition 4 chains, 2,883 | `tests/scan_shift.py`, runs 93 and 95 |
+| edge bank arbitration | every offset, 4-cycle bound | 352 sums, 48 collisions, bound held | `tests/edge_bank.sh`, CI and runs 93 and 95 |
 
 RTL freeze: the RTL was frozen at commit `7c5f3e7`. One change followed, for a sign-off report:
 the configuration return is registered in the west column (commit `1386db7`, run 33's path
@@ -68,35 +70,37 @@ Sign-off lists no open item. Beyond it:
 - The routing stage's hold repair still leaves hold cells of the pixel inputs outside any fence,
   in the north strip beside the pass-through's fence. The pass-through's own input cells now
   stand in its fence from placement on (runs/017).
-- `make signoff` does not share every product between its steps: ORFS merges the partition's GDS
-  again in each step, and the new file's header dates change the content stamp of the top's
-  route, so the hand-off step runs the top's extraction and repair stage again (runs 63 and 89).
 - The top's DRC runs the kit's main rules only. The extra rules are left out at the top, as at a
   release, since two of their parts ran for almost three hours there without ending (runs/010).
-- The antennas that the flow places beside the partitions' inputs are not seen by sign-off, and
-  the stricter antenna deck was not run on the top's GDS. Links between partitions get no diode.
-- `hresetn` must rise within 3 ns after a rising `hclk` edge (`doc/interface.rst`); the AHB
-  bridge's registers take it directly, as AHB-Lite allows, and the crossing check passes with it
-  timed against `hclk`.
+- Sign-off's antenna check passes at both levels, but the kit's deck with protection counted
+  only from the etched layer down (`scripts/strict_antenna.py`, run 97) marks 4 gates in the
+  partition and 20 in the top. Each has a long Metal3 or Metal4 route that joins its driver or
+  diode only higher up, or is a link between partitions, which gets no diode. The worst is
+  `u_stripe_3`'s tied input `lke_in_data[36]` at a ratio of 1,171 against 200, whose tie cell
+  stands 607 um away (runs/018). No fix was tried, and the script is not in `make checks`.
+- `hresetn` must rise within 3 ns after a rising `hclk` edge (Koyukuk-TEX Interface, section
+  Resets); the AHB bridge's registers take it directly, as AHB-Lite allows, and the crossing
+  check passes with it timed against `hclk`.
 - The edge bank's link holding queue is never filled by the top's bench, because the stripes run
   in lockstep; its branches are the partition's uncovered code. The collision is exercised by the
   unit test `tests/edge_bank.sh` alone.
 - The general mutant bar is met with no margin at both levels (26 of 30).
 - The bench's guarded assertions in the partition can fire on random start values before reset
   has acted; the bench gives every reset an edge at power-up, which another bench must also do.
-- `make image-stripe-routed` uses `pngquant`, which this machine lacks; the pictures of runs/011
-  to runs/017 were reduced with ImageMagick alone.
 
 ## Release
 
-Release 1.0 is commit `eb33791`. It is signed off at both levels: `signoff run` ends `SIGNOFF
-PASS` on the partition (run 43) and on the top (run 58), `signoff run --release` passes at both
-levels (run 60), and `make signoff` from a clean checkout of that commit reproduced both verdicts
-and its figures (run 63, runs/014). Two of the block's own checks miss in it, the flat clk skew
-(0.929 ns) and flat shift-mode timing from `rst_n` (-0.948 ns). No release has been made since;
-`signoff run --release` has not been run on commit `701d7c2`.
+Release 1.1 is commit `75ca299`. `make signoff` from a clean checkout of it signs off both
+levels, passes every own check and writes the hand-off views (run 95, runs/018), and `signoff run
+--release` passes at both levels on the same databases (run 96). The hand-off views are described
+in `doc/integration.rst`, and `build/handoff/MANIFEST` names the commit, the run and each file's
+SHA-256. The stricter antenna deck fails at both levels (see Open items).
 
-## After release 1.0
+Release 1.0 is commit `eb33791`, signed off at both levels (runs 43, 58 and 60) and rebuilt from a
+clean checkout (run 63, runs/014). Two of the block's own checks miss in it, the flat clk skew
+(0.929 ns) and flat shift-mode timing from `rst_n` (-0.948 ns).
+
+## Changes since release 1.0
 
 Commit `67ff48f` extends the top's post-route repair stage (runs/015). On sign-off's extraction
 it brings the partitions' clock pins to their common mean arrival and the top's clock regions
@@ -118,9 +122,10 @@ the tree's repair and in global routing, and the top's global route then ends wi
 (runs/017). Runs 89 and 90 sign off both levels on that commit, and the flat clk skew misses at
 0.761 ns. Commit `701d7c2` resizes the balance buffers before a partition's clock pin in the
 top's repair stage, and the top's sign-off on that layout passes with the skew met (runs 92 and
-93).
+93). Commit `75ca299` merges each level's GDS only when its inputs change, so that the steps of
+`make signoff` share their products (runs/018).
 
-| Figure | Release 1.0 | After (runs 69 to 71) | Runs 89 to 93 |
+| Figure | Release 1.0 | After (runs 69 to 71) | Release 1.1 (runs 89 to 96) |
 |---|---|---|---|
 | partition setup and hold | +0.182 and +0.030 ns | as release 1.0 | +0.032 and +0.012 ns |
 | top sign-off setup and hold | +0.123 and +0.049 ns | +0.111 and +0.050 ns | +0.184 and +0.055 ns |
@@ -130,10 +135,6 @@ top's repair stage, and the top's sign-off on that layout passes with the skew m
 | flat clk insertion delay, slow (limit 5.1 ns) | 3.621 ns | 3.525 ns | 3.337 ns |
 | top power virus, windowed | 256.07 mW | | 255.24 mW |
 | top static drop, worst rail | 0.856% (VSS) | | 0.853% (VSS) |
-
-The hand-off views and `doc/integration.rst` describe release 1.0; no hand-off views were made
-from runs 89 to 93. `make handoff` also writes
-`build/handoff/MANIFEST`; run 63's views got theirs afterwards from the same script.
 
 ## Layout of the repository
 
@@ -153,7 +154,8 @@ from runs 89 to 93. `make handoff` also writes
 Required tools, all installed on the build machine: `signoff` (the project's sign-off command;
 only its verdict SIGNOFF PASS signs a level off),
 OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys (with `read_slang`), Verilator 5,
-Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
+Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`; `make
+image-stripe-routed` also needs ImageMagick and `pngquant`.
 
 The test command is `make ci` (what `.ci/run` calls). It runs, partly side by side:
 
@@ -180,10 +182,14 @@ with the partition's views, in `build/handoff/`, listed in its `MANIFEST` with t
 the run given as `HANDOFF_RUN` and each file's SHA-256; the integration notes are
 `doc/integration.rst`). Each step runs even when an earlier one fails. `SIGNOFF_CORES` (12 by
 default) sets each sign-off run's cores and `SIGNOFF_ARGS` adds arguments such as `--record`.
-From a clean clone of `501a3c4` with 8 cores for each step, the top's sign-off verdict came
-after 2 hours 10 minutes and the flat timing after 2 hours 16 minutes (run 89). The drop maps
+From a clean clone of `75ca299` with 8 cores for each step it took 2 hours 2 minutes, the top's
+sign-off verdict coming after 1 hour 54 minutes (run 95). The flow merges each level's GDS only
+when the final DEF, or at the top the partition's views, have changed, so that no step remakes an
+earlier step's products. The drop maps
 in `runs/` are drawn by `scripts/drop_map.py` from a sign-off folder, and
-`scripts/tap_currents.py` gives each supply tap's current from one. Other targets: `make finish-stripe`,
+`scripts/tap_currents.py` gives each supply tap's current from one.
+`scripts/strict_antenna.py GDS TOPCELL` runs the kit's antenna deck with protection counted only
+from the etched layer down; it is not part of `make checks`, since it fails at both levels. Other targets: `make finish-stripe`,
 `make eco-stripe` (the edits on the routed partition, which its sign-off reads), `make
 abstract-stripe` (partition views for the top, one corner a session;
 `STRIPE_ABSTRACT_SOURCE=6_final` takes them from the edited routed partition), `make top-place`,
