@@ -1,14 +1,15 @@
 make signoff from a clean checkout, release 1.1
 ===============================================
 
-This record covers runs 94 to 97. Run 94 was ``make signoff`` on a clean clone of ``f403126``.
+This record covers runs 94 to 98. Run 94 was ``make signoff`` on a clean clone of ``f403126``.
 It was stopped with the machine's session in the partition's floorplan and gave no result.
 Commit ``75ca299`` then stopped the flow from merging each level's GDS again in every step of
 ``make signoff``. Run 95 is ``make signoff`` on a clean clone of that commit: it signs off both
 levels, passes every own check and writes the hand-off views, and none of its steps remade what
 an earlier step had made. Its databases equal those of runs 89 and 92 byte for byte, and the
 release bars pass on them (run 96). ``75ca299`` is release 1.1. Run 97 ran a stricter antenna
-deck on both levels' GDS, which sign-off does not run, and it marks gates at both levels.
+deck on both levels' GDS, which sign-off does not run, and it marks gates at both levels. Probe
+run 98 gave the partition's inputs diodes, which cleared most of the top's marks.
 
 Products shared between steps
 -----------------------------
@@ -143,14 +144,57 @@ Each layer's ratio is counted until the driver or a diode joins the net, and the
 rules repeat the sum reached by then. The marked gates therefore have in common a long route on
 Metal3 or Metal4 that reaches its driver or diode only through a higher layer, or no diode at all
 on a link between partitions. For ``lke_in_data[36]`` the Metal4 ratio alone is 1,102, and the
-Metal5 ratio is 0 once the diode has joined. No fix was tried. The likely ones are a diode beside each hold cell at a partition input, a tie cell
-beside each tied partition pin, and diodes on the SRAM inputs with long routes.
+Metal5 ratio is 0 once the diode has joined. No fix is in the flow. The likely ones are a diode
+beside each hold cell at a partition input, a tie cell beside each tied partition pin, and diodes
+on the SRAM inputs with long routes.
+
+Diodes at the partition's inputs (probe run 98)
+-----------------------------------------------
+
+Run 98 tried the first of those fixes on a copy of run 95's partition. Its repair stage put an
+``sg13g2_antennanp`` beside each load of every input port but ``clk``, 220 diodes, after the
+weak nets' edits, and the stage routed cleanly. The change was not committed. The partition's
+whole sign-off on it ends ``SIGNOFF PASS tex_stripe: 30 passed``, and its record check passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 95
+     - Run 98
+   * - setup slack
+     - +0.032 ns
+     - +0.024 ns
+   * - hold slack
+     - +0.012 ns
+     - +0.012 ns
+   * - power virus
+     - 47.147 mW
+     - 47.153 mW
+   * - cell area
+     - 408,200 um2
+     - 409,410 um2
+   * - gates marked by the strict deck, partition
+     - 4
+     - 4
+   * - gates marked by the strict deck, top
+     - 20
+     - 8
+
+The top's count is an estimate: the new partition's GDS was merged with run 95's top DEF, which
+a top built on the new partition's views would not repeat exactly. The links between partitions,
+the tied input and two of the three ``cfg_wdata`` gates are no longer marked. Still marked are
+the partition's two internal places, ``pix_data[9]`` and ``cfg_wdata[15]``, whose ratio falls
+from 235.3 to 223.0.
 
 Not done or not known
 ---------------------
 
 * The strict antenna deck fails at both levels, and ``scripts/strict_antenna.py`` is not in
-  ``make checks``. Sign-off's antenna check, which runs the kit's deck, passes.
+  ``make checks``. Sign-off's antenna check, which runs the kit's deck, passes. Probe run 98
+  shows diodes at the partition's inputs clearing most of the top's marks, but the change is not
+  in the flow, and the partition's internal gates and the top's pixel input need fixes of their
+  own.
 * Run 96 ran the release bars on run 92's folder, not on run 95's, which holds the same
   databases.
 * The flat clk skew keeps 0.044 ns of margin, and the cause of the repair stage's estimate for

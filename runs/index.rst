@@ -991,3 +991,13 @@ corners. DRC is the router's count, or the kit's deck in a sign-off run.
      - 20 gates over a ratio of 200
      -
      - 018_make_signoff_release
+   * - 98
+     - ``tex_stripe``
+     - probe on a copy of run 95's partition: a diode beside each input port's loads in the repair stage, not committed; ``SIGNOFF PASS``, strict deck marks 4 gates in the partition and 8 in the top (estimate)
+     - +0.024
+     -
+     - +0.012
+     -
+     - clean
+     - 409,410
+     - 018_make_signoff_release

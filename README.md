@@ -77,7 +77,9 @@ Sign-off lists no open item. Beyond it:
   partition and 20 in the top. Each has a long Metal3 or Metal4 route that joins its driver or
   diode only higher up, or is a link between partitions, which gets no diode. The worst is
   `u_stripe_3`'s tied input `lke_in_data[36]` at a ratio of 1,171 against 200, whose tie cell
-  stands 607 um away (runs/018). No fix was tried, and the script is not in `make checks`.
+  stands 607 um away (runs/018). A probe with a diode beside each of the partition's input loads
+  left 8 of the top's 20 gates marked (run 98); that change is not in the flow, and the script
+  is not in `make checks`.
 - `hresetn` must rise within 3 ns after a rising `hclk` edge (Koyukuk-TEX Interface, section
   Resets); the AHB bridge's registers take it directly, as AHB-Lite allows, and the crossing
   check passes with it timed against `hclk`.
