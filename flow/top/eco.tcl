@@ -136,15 +136,26 @@ foreach net_name [dict keys $leaves] {
 # trace merge, whose paths run from there to the south-centre region (runs 66 and 67).
 source $::env(TEX_ROOT)/flow/top/clock_balance.tcl
 
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { return $term }
+  }
+  return NULL
+}
+
+# the balance buffer that drives a root or another balance buffer, if there is one
+proc balance_before {inst} {
+  set driver [net_driver [[$inst findITerm A] getNet]]
+  if {$driver eq "NULL" || ![string match clock_balance_*_buffer [[$driver getInst] getName]]} { return "" }
+  return [$driver getInst]
+}
+
 # takes away the balance buffer that drives a root, if there is one
 proc remove_before {inst} {
+  set driver [balance_before $inst]
+  if {$driver eq ""} { return 0 }
   set input [$inst findITerm A]
   set net [$input getNet]
-  set driver ""
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} { set driver [$term getInst] }
-  }
-  if {$driver eq "" || ![string match clock_balance_*_buffer [$driver getName]]} { return 0 }
   set feed [[$driver findITerm A] getNet]
   $input disconnect
   odb::dbInst_destroy $driver
@@ -188,16 +199,10 @@ for {set round 0} {$round < 6} {incr round} {
 # extracted parasitics, for as long as each change brings it nearer the centre.
 proc balance_chain {root} {
   set chain {}
-  set inst $root
-  while {1} {
-    set driver ""
-    foreach term [[[$inst findITerm A] getNet] getITerms] {
-      if {[$term isOutputSignal]} { set driver [$term getInst] }
-    }
-    if {$driver eq "" || ![string match clock_balance_*_buffer [$driver getName]]} { return $chain }
-    lappend chain $driver
-    set inst $driver
+  for {set inst [balance_before $root]} {$inst ne ""} {set inst [balance_before $inst]} {
+    lappend chain $inst
   }
+  return $chain
 }
 
 dict for {region mean} $means {
@@ -225,13 +230,6 @@ dict for {region mean} $means {
 }
 
 source $::env(TEX_ROOT)/flow/top/fence_inputs.tcl
-
-proc net_driver {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} { return $term }
-  }
-  return NULL
-}
 
 # reset tree loads that feed another reset
 # In scan mode each partition's reset synchronizer passes the clk reset through, so rst_n reaches
