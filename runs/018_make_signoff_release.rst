@@ -1,7 +1,7 @@
 make signoff from a clean checkout, release 1.1
 ===============================================
 
-This record covers runs 94 to 98. Run 94 was ``make signoff`` on a clean clone of ``f403126``.
+This record covers runs 94 to 99. Run 94 was ``make signoff`` on a clean clone of ``f403126``.
 It was stopped with the machine's session in the partition's floorplan and gave no result.
 Commit ``75ca299`` then stopped the flow from merging each level's GDS again in every step of
 ``make signoff``. Run 95 is ``make signoff`` on a clean clone of that commit: it signs off both
@@ -186,6 +186,20 @@ a top built on the new partition's views would not repeat exactly. The links bet
 the tied input and two of the three ``cfg_wdata`` gates are no longer marked. Still marked are
 the partition's two internal places, ``pix_data[9]`` and ``cfg_wdata[15]``, whose ratio falls
 from 235.3 to 223.0.
+
+Repair stage after release 1.1 (run 99)
+---------------------------------------
+
+Commit ``87b75b7`` finds the balance buffer before a root or another balance buffer in one
+procedure of the top's repair stage, in place of two loops of their own. Run 99 ran that stage
+again with 8 threads on a copy of run 95's folder. Its ``6_1_fill.odb`` is equal byte for byte to
+run 95's, and its balance and resize lines are the same::
+
+   clk balance resize: u_stripe_1 clock_balance_49_buffer sg13g2_buf_4 to sg13g2_buf_2, 3.056 ns to 3.094 ns
+   clk balance resize: u_stripe_1 clock_balance_50_buffer sg13g2_buf_4 to sg13g2_buf_2, 3.094 ns to 3.138 ns
+   clk balance resize: u_stripe_1 clock_balance_49_buffer sg13g2_buf_2 to sg13g2_buf_1, 3.138 ns to 3.245 ns
+
+``make signoff`` has not run from a clean checkout of that commit. Release 1.1 stays ``75ca299``.
 
 Not done or not known
 ---------------------

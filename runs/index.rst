@@ -1001,3 +1001,13 @@ corners. DRC is the router's count, or the kit's deck in a sign-off run.
      - clean
      - 409,410
      - 018_make_signoff_release
+   * - 99
+     - ``tex_top``
+     - repair stage of ``87b75b7`` on a copy of run 95's folder: ``6_1_fill.odb`` equal byte for byte to run 95's
+     -
+     -
+     -
+     -
+     -
+     -
+     - 018_make_signoff_release

@@ -96,7 +96,9 @@ Release 1.1 is commit `75ca299`. `make signoff` from a clean checkout of it sign
 levels, passes every own check and writes the hand-off views (run 95, runs/018), and `signoff run
 --release` passes at both levels on the same databases (run 96). The hand-off views are described
 in `doc/integration.rst`, and `build/handoff/MANIFEST` names the commit, the run and each file's
-SHA-256. The stricter antenna deck fails at both levels (see Open items).
+SHA-256. The stricter antenna deck fails at both levels (see Open items). Commit `87b75b7`, after
+the release, restructures the top's repair stage; run on a copy of run 95's folder, that stage
+gave a database equal byte for byte to run 95's (run 99), and `make signoff` has not run on it.
 
 Release 1.0 is commit `eb33791`, signed off at both levels (runs 43, 58 and 60) and rebuilt from a
 clean checkout (run 63, runs/014). Two of the block's own checks miss in it, the flat clk skew
