@@ -129,7 +129,7 @@ abstract-stripe: $(STRIPE_VIEW_STAMP)
 	  cp -p $(STRIPE_VIEWS)/6_final.gds $(STRIPE_WORK)/tex_stripe.gds; \
 	fi
 $(STRIPE_VIEW_STAMP).sha256: $(STRIPE_VIEW_STAGE)
-	@+$(STAMP) $@ flow/abstract.tcl flow/stripe/config.mk \
+	@+$(STAMP) $@ flow/abstract.tcl flow/corner_rc.tcl flow/stripe/config.mk \
 	  $(addprefix $(STRIPE_VIEWS)/$(STRIPE_ABSTRACT_SOURCE),.odb .sdc .spef) -- $(TOOL_SETTINGS)
 # The top's flow goes by dates, so views written again with the same content get their dates back.
 $(STRIPE_VIEW_STAMP): $(STRIPE_VIEW_STAMP).sha256 $(call force_if_missing,$(STRIPE_VIEW_FILES))

@@ -1,9 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] corner_rc.tcl]
 erase_non_stage_variables generate_abstract
 set stem $::env(ABSTRACT_SOURCE)
 load_design $stem.odb [file tail [lindex [find_sdc_file $stem.odb] 1]]
 if {[file exists $::env(RESULTS_DIR)/$stem.spef]} {
-  read_spef $::env(RESULTS_DIR)/$stem.spef
+  read_spef [corner_spef $::env(RESULTS_DIR)/$stem.spef $::env(CORNERS)]
   set_propagated_clock [all_clocks]
 } else {
   estimate_parasitics -placement

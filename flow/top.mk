@@ -89,7 +89,7 @@ TOP_ECO_PRODUCTS = $(addprefix $(TOP_ECO_RESULTS)/,6_final.odb 6_final.sdc 6_fin
 top-eco: $(STAMPS)/top-eco
 $(STAMPS)/top-eco.sha256: top-eco-parasitics
 	@+$(STAMP) $@ flow/top/eco.tcl flow/top/fence_inputs.tcl flow/top/clock_balance.tcl flow/pre_detail_route.tcl \
-	  flow/netlist.tcl flow/top/config.mk flow/top/layer_rc.tcl flow/top/fastroute.tcl $(wildcard constraints/tex_top/*.sdc) \
+	  flow/netlist.tcl flow/top/config.mk flow/top/layer_rc.tcl flow/corner_rc.tcl flow/top/fastroute.tcl $(wildcard constraints/tex_top/*.sdc) \
 	  $(TOP_RESULTS)/6_final.odb $(STAMPS)/top-eco-parasitics.sha256 \
 	  -- STRIPE_VIEWS=$(STRIPE_VIEWS) $(TOOL_SETTINGS)
 $(STAMPS)/top-eco: $(STAMPS)/top-eco.sha256 $(call force_if_missing,$(TOP_ECO_PRODUCTS))
@@ -114,7 +114,7 @@ TOP_VIEW_FILES = $(addprefix $(TOP_ECO_RESULTS)/,tex_top.lef tex_top_slow.lib te
   tex_top_fast.lib)
 top-abstract: $(STAMPS)/top-abstract
 $(STAMPS)/top-abstract.sha256: top-finish
-	@+$(STAMP) $@ flow/abstract.tcl flow/top/config.mk flow/top/layer_rc.tcl flow/top/lef_antenna.py \
+	@+$(STAMP) $@ flow/abstract.tcl flow/corner_rc.tcl flow/top/config.mk flow/top/layer_rc.tcl flow/top/lef_antenna.py \
 	  tests/lef_antenna.py $(addprefix $(TOP_ECO_RESULTS)/6_final,.odb .sdc .spef) $(STRIPE_VIEW_FILES) \
 	  -- STRIPE_VIEWS=$(STRIPE_VIEWS) $(TOOL_SETTINGS)
 $(STAMPS)/top-abstract: $(STAMPS)/top-abstract.sha256 $(call force_if_missing,$(TOP_VIEW_FILES))

@@ -424,12 +424,15 @@ check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas_routed.log
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_eco.spef
-read_spef $::env(RESULTS_DIR)/6_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner [corner_spef $::env(RESULTS_DIR)/6_eco.spef $corner]
+}
 puts "clk region means on the repaired route: [dict map {region mean} [region_means] {format %.3f $mean}]"
 global_route -start_incremental
 hold_nets
 # The new routes of the first round's edits left a trace merge path 0.097 ns short of setup in
-# sign-off (run 104), so setup is repaired again here, before hold, with the same margin.
+# sign-off (run 104), so setup is repaired again here, before hold, with the same margin. On
+# nominal capacitance this round found no setup violation there (worst +0.243 ns, run 104).
 repair_timing -setup -setup_margin 0.2 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 report_worst_slack -max -digits 3
