@@ -185,16 +185,22 @@ if {[llength $reconnected]} {
 
 # A balance buffer moves a region by 0.13 to 0.29 ns, more than a partition's window, and the
 # loop above left u_stripe_1 0.16 ns before the others, for a flat skew of 0.761 ns (run 89); a
-# step back made it as late (run 91). A partition still outside its window therefore has the
-# balance buffers before its root resized one at a time, which keeps their wires and so their
-# extracted parasitics, for as long as each change brings it nearer the centre.
+# step back made it as late (run 91). A partition more than 0.02 ns from the partitions' mean
+# after the loop therefore has the balance buffers before its root resized one at a time, which
+# keeps their wires and so their extracted parasitics, for as long as each change brings it
+# nearer that mean. Each partition's sinks spread over 0.63 ns after its pin, so the pins must
+# arrive within about 0.05 ns of each other for the flat skew limit of 0.7 ns: with the window
+# of 0.07 ns around the mean taken before the loop, u_stripe_3 came 0.08 ns before u_stripe_1
+# and the flat skew was 0.719 ns (run 118).
+set partitions [dict values [dict filter $means key u_stripe_*]]
+set centre [expr {[tcl::mathop::+ {*}$partitions] / [llength $partitions]}]
 dict for {region mean} $means {
-  if {![string match u_stripe_* $region] || abs($mean - $centre) <= 0.07} continue
+  if {![string match u_stripe_* $region] || abs($mean - $centre) <= 0.02} continue
   set sizes [expr {$mean < $centre ? {sg13g2_buf_2 sg13g2_buf_1} : {sg13g2_buf_8 sg13g2_buf_16}}]
   set best $mean
   foreach size $sizes {
     foreach buffer [balance_chain [dict get $::clock_roots $region]] {
-      if {abs($best - $centre) <= 0.07} break
+      if {abs($best - $centre) <= 0.02} break
       set old [[$buffer getMaster] getName]
       replace_cell [get_cells [$buffer getName]] $size
       set trial [region_mean $region]
