@@ -437,9 +437,11 @@ Not checked
 - Sign-off judges static drop only. Current density in the taps, the ring
   and the straps is not checked.
 - The Liberty views are not compared with the layout's timing. They are
-  written from the flow's parasitics and its constraints (``scan_mode`` held
+  written from the flow's extraction and its constraints (``scan_mode`` held
   at 0, ``scan_en`` free), while the SPEF comes from the sign-off
-  extraction.
+  extraction. The flow's extraction is nominal and is read with the
+  corner's wire capacitance, 1.12 times nominal at the slow corner and 0.88
+  times at the fast, as sign-off reads its own.
 - The hand-off holds no SPEF of ``tex_stripe``, so a flat timing in the
   parent needs the partition's sign-off extraction.
 - Only scan shift is constrained and simulated. No capture cycle is timed

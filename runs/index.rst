@@ -1191,3 +1191,33 @@ corners. DRC is the router's count, or the kit's deck in a sign-off run.
      -
      -
      - 019_mutant_survivors
+   * - 117
+     - ``tex_top``
+     - the trace merge path of run 104 on its final database: -0.097 ns on sign-off's SPEF, +0.312 ns on the flow's extraction, -0.097 ns on that extraction at 1.12 pF
+     - -0.097
+     -
+     -
+     -
+     -
+     -
+     - 022_corner_capacitance
+   * - 118
+     - ``tex_top``
+     - ``9010bed``, the top from synthesis on run 104's partition with corner capacitance: slack met but for the two pending rows; flat clk skew 0.719 ns
+     - +0.265
+     - 0
+     - +0.085
+     -
+     -
+     - 506,670
+     - 022_corner_capacitance
+   * - 119
+     - ``tex_top``
+     - repair stage at ``c188611`` on run 118's route, partitions balanced to 0.02 ns: flat timing passes, clk skew 0.655 ns
+     - +0.265
+     - 0
+     - +0.085
+     -
+     -
+     - 506,682
+     - 022_corner_capacitance
