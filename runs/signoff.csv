@@ -20,18 +20,18 @@ tex_top,bench_lanes,8
 tex_top,bench_power_from_ns,232000
 tex_top,bench_power_to_ns,360522
 tex_top,bench_wells_per_kcycle,501
-tex_top,cell_area_um2,499620
+tex_top,cell_area_um2,506682
 tex_top,core_area_um2,7.68127e+06
 tex_top,die_area_um2,8.07451e+06
 tex_top,die_aspect,3.00022
-tex_top,excepted_endpoints,8514
+tex_top,excepted_endpoints,8534
 tex_top,exceptions,25
-tex_top,hold_slack_ns,0.038277
+tex_top,hold_slack_ns,0.084517
 tex_top,max_delays_ns,7
 tex_top,period_ns,7.407
-tex_top,power_mw,255.667
-tex_top,setup_slack_ns,-0.09712
+tex_top,power_mw,256.32
+tex_top,setup_slack_ns,0.265076
 tex_top,synth_cells,17960
-tex_top,timed_endpoints,39989
+tex_top,timed_endpoints,39999
 tex_top,wells_per_lane_kcycle,62.625
-tex_top,wire_length_um,2.86282e+06
+tex_top,wire_length_um,2.8986e+06
