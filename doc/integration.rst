@@ -98,24 +98,24 @@ drop figures hold only when the parent connects all twelve.
    N3   4,101.6   north
    ===  ========  ==============
 
-At the power virus the block draws 255.24 mW (run 93), 212.7 mA a rail, with
+At the power virus the block draws 256.32 mW (run 120), 213.6 mA a rail, with
 the SRAM accesses that the workload does not make added as Koyukuk-TEX
 Specification, section SRAM duty and power virus, derives. The current of
 each tap below is the current that leaves its source square in sign-off's
-solution (``scripts/tap_currents.py`` on run 93), which sums to the rail's
+solution (``scripts/tap_currents.py`` on run 120), which sums to the rail's
 current. The parent sizes its feed for 1.25 times these currents.
 
-.. table:: Tap currents at the power virus (run 93)
+.. table:: Tap currents at the power virus (run 120)
 
    ===  ===========  ===========
    Tap  VDD (mA)     VSS (mA)
    ===  ===========  ===========
-   S1   34.15        34.12
-   S2   32.42        28.76
-   S3   29.47        30.23
-   N1   37.33        38.68
-   N2   38.66        38.29
-   N3   40.67        42.63
+   S1   34.28        34.24
+   S2   32.46        28.80
+   S3   29.63        30.38
+   N1   37.43        38.80
+   N2   38.89        38.51
+   N3   40.91        42.86
    ===  ===========  ===========
 
 Drop left to the parent
@@ -130,10 +130,10 @@ section IR drop). The parent may add, at 1.25 times the power:
 
 .. code-block:: text
 
-   VDD   24 mV - 1.25 x (10.14 mV + 0.63 mV) = 10.5 mV
-   VSS   24 mV - 1.25 x (10.24 mV + 0.83 mV) = 10.2 mV
+   VDD   24 mV - 1.25 x (10.18 mV + 0.77 mV) = 10.3 mV
+   VSS   24 mV - 1.25 x (10.28 mV + 0.81 mV) = 10.1 mV
 
-The top's figures are from run 93 and the partition's from run 89. Both
+Both figures are from run 120, the top's and the partition's sign-off. Both
 levels are within their shares. The two worst drops
 need not lie in one place, so their sum keeps the parent's figure on the safe
 side. The block's two limits make up the whole
@@ -158,16 +158,16 @@ column (Koyukuk-TEX Specification, section Clock tree).
    ===============================  ======  ==================
    Figure                           Corner  Value
    ===============================  ======  ==================
-   ``clk`` mean register arrival    slow    3.126 ns (run 93)
-   ``clk`` mean register arrival    fast    1.391 ns (run 93)
-   ``clk`` insertion delay, flat    slow    3.337 ns (run 93)
-   ``clk`` insertion delay, flat    fast    1.539 ns (run 93)
-   ``clk`` skew, flat               slow    0.656 ns (run 93)
-   ``clk`` skew, flat               fast    0.348 ns (run 93)
-   ``hclk`` mean register arrival   slow    0.585 ns (run 93)
-   ``hclk`` mean register arrival   fast    0.240 ns (run 93)
-   ``tck`` mean register arrival    slow    0.955 ns (run 93)
-   ``tck`` mean register arrival    fast    0.410 ns (run 93)
+   ``clk`` mean register arrival    slow    3.236 ns (run 120)
+   ``clk`` mean register arrival    fast    1.404 ns (run 120)
+   ``clk`` insertion delay, flat    slow    3.375 ns (run 120)
+   ``clk`` insertion delay, flat    fast    1.588 ns (run 120)
+   ``clk`` skew, flat               slow    0.655 ns (run 120)
+   ``clk`` skew, flat               fast    0.440 ns (run 120)
+   ``hclk`` mean register arrival   slow    0.530 ns (run 120)
+   ``hclk`` mean register arrival   fast    0.221 ns (run 120)
+   ``tck`` mean register arrival    slow    0.884 ns (run 120)
+   ``tck`` mean register arrival    fast    0.381 ns (run 120)
    ===============================  ======  ==================
 
 The mean register arrivals are those of the top's port registers, from its sign-off run.
@@ -175,10 +175,10 @@ The flat figures cover every register and SRAM clock pin of the top and the
 four partitions, against limits of 5.1 ns for the insertion delay and 0.7 ns
 for the skew (Koyukuk-TEX Timing, section Clock skew and insertion delay).
 The skew limit is the block's own, from its ``clk`` pin to its sinks, and
-the parent has no share in it. The block meets both, with 0.044 ns of margin
-on the skew at the slow corner. There the partitions' clock pins arrive 1.483
-to 1.536 ns after the ``clk`` pin, each partition's sinks spread over 0.56 ns
-after it, and the top's own registers spread over 0.573 ns (run 93).
+the parent has no share in it. The block meets both, with 0.045 ns of margin
+on the skew at the slow corner. There the partitions' clock pins arrive 1.520
+to 1.549 ns after the ``clk`` pin, each partition's sinks spread over 0.63 ns
+after it, and the top's own registers spread over 0.616 ns (run 120).
 
 Every port budget counts from the mean arrival of its clock at the block's
 registers, and the hand-off SDC carries that reference. The parent's
@@ -267,7 +267,7 @@ synchronizer pass its raw reset.
    7       ``hclk``  the top's ``hclk`` flip-flops                  98
    ======  ========  =============================================  ======================
 
-The lengths are those of the routed netlists of run 95, which the scan shift
+The lengths are those of the routed netlists of run 120, which the scan shift
 simulation shifted through every chain, 15,605 flip-flops in 3,184 cycles at
 40 ns (Koyukuk-TEX Verification, section Scan shift simulation).
 
@@ -363,12 +363,14 @@ that it reports.
                ``tex_stripe_*.lib``
    ==========  ===========================  ==================================================
 
-The views of release 1.1 were built by ``make signoff`` from a clean
-checkout of commit ``75ca299`` (run 95): the repaired top of that run, equal
-to run 92's, with the SPEF of its sign-off run, and the partition of the same
-run, equal to run 89's. ``build/handoff/MANIFEST`` names the commit and the
-run and gives each file's SHA-256. The figures in these notes are release
-1.1's, from runs 89, 93 and 95 on those databases.
+The views of release 1.2 were built by ``make signoff`` from a clean
+checkout of commit ``d81b71e`` (run 120): the repaired top of that run, equal
+to run 119's, with the SPEF of its sign-off run, and the partition of the same
+run, equal to run 104's. ``build/handoff/MANIFEST`` names the commit and the
+run and gives each file's SHA-256; it also reads "with uncommitted changes",
+since ``--record`` rewrote ``runs/signoff.csv`` in that checkout before the
+views were written. The figures in these notes are release 1.2's, from run
+120 on those databases.
 
 Antenna values of the LEF abstract
 ----------------------------------
@@ -387,55 +389,57 @@ written without antenna values as before.
 
 A partition pin on a port's net adds nothing to the sums, since the
 partition's abstract gives no antenna areas, and the step's log names every
-cell pin without antenna areas that it meets. No port net of run 95 reaches
-a partition pin. The nine inputs that reach no cell
-(``hburst``, ``hprot``, ``hmastlock`` and ``htrans[0]``) carry no antenna
-values. The LEF of release 1.1 was written before this step and has none.
-The values below are those that the step writes on run 95's database.
+cell pin without antenna areas that it meets. No port net of run 120 reaches
+a partition pin, and its log names none. Every input but ``clk``, ``hclk``
+and ``tck`` has an ``sg13g2_antennanp`` diode fixed beside its pin, so 487 of
+the 490 signal pins carry a diffusion area. The nine inputs that reach no
+other cell (``hburst``, ``hprot``, ``hmastlock`` and ``htrans[0]``) carry the
+diode's diffusion and no gate area. The LEF of release 1.1 was written before
+this step and has none. The values below are those of release 1.2's
+hand-off LEF (run 120).
 
-.. table:: Antenna values of some pins (run 95's database)
+.. table:: Antenna values of some pins (run 120)
 
-   =================  ======  ========================  ========================  =========================
+   =================  ======  ========================  ========================  ================================
    Pin                Layer   Gate area (um\ :sup:`2`)  Diffusion (um\ :sup:`2`)  Cells on the net
-   =================  ======  ========================  ========================  =========================
+   =================  ======  ========================  ========================  ================================
    ``clk``            Metal2  1.4508                                              ``sg13g2_buf_16``
    ``hclk``, ``tck``  Metal3  1.4508                                              ``sg13g2_buf_16``
-   ``pix_data[0]``    Metal2  0.1807                                              ``sg13g2_buf_1``
+   ``pix_data[0]``    Metal2  0.1092                    2.0154                    ``sg13g2_dlygate4sd3_1``, a diode
    ``hresetn``        Metal3  0.1807                    2.0154                    ``sg13g2_buf_1``, a diode
-   ``scan_in[0]``     Metal3  0.7254                                              ``sg13g2_buf_8``
+   ``scan_in[0]``     Metal3  0.7254                    2.0154                    ``sg13g2_buf_8``, a diode
    ``scan_out[0]``    Metal3                            2.8272                    ``sg13g2_buf_8``
    ``trc_data[0]``    Metal2                            0.7086                    ``sg13g2_buf_1``
-   =================  ======  ========================  ========================  =========================
+   =================  ======  ========================  ========================  ================================
 
 The kit's cumulative antenna ratio on Metal1 to TopMetal2 is 200 for a net
 without diffusion, and rises from 3,200 at 0.16 um\ :sup:`2` of diffusion.
-On an input without a diode the parent may therefore add metal of up to 200
-times its gate area, summed over the layers up to the one being etched,
-before the net needs a diode of its own: 290 um\ :sup:`2` on ``clk`` and 36
-um\ :sup:`2` behind one ``sg13g2_buf_1``. Every output and every input with
-a diode has at least 0.7086 um\ :sup:`2` of diffusion in run 95, so the
-diffusion ratio of 3,200 or more applies to it. The block's own wire
-from the pin to its cells counts in the same sum but is not given in the LEF
-(it has no ``ANTENNAPARTIALMETALAREA``) and has not been measured pin by
-pin, so the parent must leave room for it. On ``hresetn``, for example, it
-runs 210 um on Metal3 from the west edge to the input buffer (run 95's
-DEF).
+On the three clock inputs, which have no diode, the parent may therefore add
+metal of up to 200 times the gate area, summed over the layers up to the one
+being etched, before the net needs a diode of its own: 290 um\ :sup:`2` on
+each. Every other pin has at least 0.7086 um\ :sup:`2` of diffusion in run
+120, so the diffusion ratio of 3,200 or more applies to it. The block's own
+wire from the pin to its cells counts in the same sum but is not given in
+the LEF (it has no ``ANTENNAPARTIALMETALAREA``) and has not been measured pin
+by pin, so the parent must leave room for it. The pin diodes stand on the
+free site nearest each pin. On ``hresetn`` the diode stands 30 um and the
+input buffer about 60 um from the pin (run 120's DEF).
 
 Not checked
 ===========
 
-- The kit's antenna deck, with a diode or driver counted only where the
-  etched layer or one below joins it, marks 4 gates in the partition and 20
-  in the top, at ratios of 200.1 to 1,170.6 against 200. Sign-off's antenna
-  check passes. Among the marked nets are the links between partitions,
-  which have no diode, and a tied east link input of ``u_stripe_3`` (run 97).
-  The later flow, with a diode fixed beside every input pin at both levels,
-  leaves no gate marked at either level (run 104) but is not yet a release.
-- The flat ``clk`` skew is met with 0.044 ns of margin at the slow corner.
+- Sign-off's antenna check runs the kit's deck, which counts a diode or a
+  driver that only a higher metal joins. The block's own run of that deck
+  with protection counted only from the etched layer down
+  (``scripts/strict_antenna.py``) marks no gate at either level of release
+  1.2 (run 120), where release 1.1 had 4 in the partition and 20 in the top
+  (run 97).
+- The flat ``clk`` skew is met with 0.045 ns of margin at the slow corner.
 - The hand-off views in ``build/handoff`` come from whichever databases
-  ``make handoff`` last built; the tap currents and drops above are run 93's.
-- Sign-off judges static drop only. Current density in the taps, the ring
-  and the straps is not checked.
+  ``make handoff`` last built; the tap currents and drops above are run 120's.
+- Sign-off judges static drop only. The current density in the taps, the
+  ring and the straps is an estimate (Koyukuk-TEX Specification, section IR
+  drop) and is not checked.
 - The Liberty views are not compared with the layout's timing. They are
   written from the flow's extraction and its constraints (``scan_mode`` held
   at 0, ``scan_en`` free), while the SPEF comes from the sign-off

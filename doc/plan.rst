@@ -655,7 +655,11 @@ found by the regions' sinks, not by name. On the extracted route the regions
 no longer meet, so the post-route repair measures them again on the sign-off
 extraction. It brings the partitions to within 0.07 ns of their common mean,
 and every other region to between 0.47 ns before that mean and 0.07 ns after
-it, since a partition's sinks reach 0.49 ns before that mean (runs/015).
+it, since a partition's sinks reach 0.49 ns before that mean (runs/015). It
+then resizes the balance buffers before any partition more than 0.02 ns from
+the partitions' new mean, since each partition's sinks spread over 0.63 ns
+after its pin and the pins must arrive within about 0.05 ns of each other for
+the skew limit (runs/022).
 
 Every SRAM's data is captured in a register at its pins with no logic before
 it. The register loads through a clock gate, so no enable multiplexer stands

@@ -113,6 +113,83 @@ The partitions' means then lay between 3.282 and 3.302 ns, and the flat timing p
 
 The top's sign-off of run 119 gave the same slack items as run 118, with setup +0.265 ns and
 hold +0.085 ns, and the same misses from the missing partition run. The record check also
-marked ``excepted_endpoints``, 8,534 against run 104's 8,514: in ``func`` the bound on
+marked ``excepted_endpoints``, 8,534 against run 104's 8,514. In ``func`` the bound on
 ``rst_n`` and ``trst_n`` now reaches 13 endpoints in place of 11, and the two new ones are the
-inputs of the antenna diodes ``ANTENNA_36`` and ``ANTENNA_37`` on those nets.
+inputs of the antenna diodes ``ANTENNA_36`` and ``ANTENNA_37`` on those nets; in ``shift`` the
+same bound reaches 3,925 in place of 3,919. The other new endpoints were not traced.
+
+Release build (runs 120 and 121)
+--------------------------------
+
+Run 120 was ``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=8 HANDOFF_RUN="run 120"`` from a
+clean clone of ``d81b71e``, in an empty environment apart from the tool paths, with the default
+8 threads for the partition's flow and 4 for the top's. It ended with status 0 after 2 hours 23
+minutes::
+
+   SIGNOFF PASS tex_stripe: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS tex_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   FLAT PASS
+   scan shift stripe: PASS
+   scan shift top: PASS
+   four-state PASS
+   edge bank PASS in 1 s
+   floorplan targets of tex_top met
+   strict_antenna: 0 gates marked, 0 over a ratio of 200     (partition, then top)
+
+The partition's repaired database is equal to run 104's, and the top's to run 119's. The
+partition's sign-off ran before a copy of the locked limits stood beside the clone, so its
+``lock`` check had nothing to compare; the top's ran after and passed it. ``--record`` changed
+only the top's rows of ``runs/signoff.csv``, which were then committed as ``7604468``. Run 121
+ran ``signoff run --release`` in the same folder on the same databases, each in its own output
+folder::
+
+   SIGNOFF PASS tex_stripe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tex_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 104
+     - Run 120
+   * - top setup, slow corner
+     - -0.097 ns
+     - +0.265 ns
+   * - top hold
+     - +0.038 ns
+     - +0.085 ns
+   * - top cell area
+     - 499,620 um\ :sup:`2`
+     - 506,682 um\ :sup:`2`
+   * - top power virus, windowed
+     - 255.67 mW
+     - 256.32 mW
+   * - top static drop, VSS and VDD
+     - 0.856% and 0.847%
+     - 0.857% and 0.848%
+   * - flat clk skew, slow and fast
+     - 0.682 and 0.422 ns
+     - 0.655 and 0.440 ns
+   * - flat clk insertion delay, slow
+     - 3.323 ns
+     - 3.375 ns
+   * - partition clock pins, spread at the slow corner
+     - 0.057 ns
+     - 0.029 ns
+   * - stricter antenna deck, partition and top
+     - 0 and 0 gates
+     - 0 and 0 gates
+
+Not done or not known
+---------------------
+
+- The partition's flow and repair stage still estimate and extract at nominal capacitance. Its
+  sign-off reads the corner capacitance and passes with 0.285 ns of setup slack; the flow was
+  left alone so as not to rebuild it.
+- The views that ``flow/abstract.tcl`` writes from placement, for the landing checks and the top's
+  synthesis outside ``make signoff``, are still estimated at nominal capacitance.
+- The cost of the corner capacitance alone, without the new balance, was not measured at the
+  top: run 118 changed the partition's views, the top's flow and the repair stage together.
+- ``excepted_endpoints`` counts the diodes that antenna repair puts on the reset inputs' nets,
+  so it moves with any rebuild of the top. Of its 20 new endpoints in run 119, only the two in
+  ``func`` were traced.

@@ -1221,3 +1221,33 @@ corners. DRC is the router's count, or the kit's deck in a sign-off run.
      -
      - 506,682
      - 022_corner_capacitance
+   * - 120
+     - ``tex_stripe``
+     - ``make signoff`` from a clean clone of ``d81b71e`` with ``--record``: ``SIGNOFF PASS``, 28 checks; equal to run 104
+     - +0.285
+     - 0
+     - +0.034
+     -
+     - clean
+     - 409,791
+     - 022_corner_capacitance
+   * - 120
+     - ``tex_top``
+     - the same run: ``SIGNOFF PASS``, 30 checks; every own check passes, flat clk skew 0.655 ns, stricter deck 0 gates; equal to run 119
+     - +0.265
+     - 0
+     - +0.085
+     -
+     - clean
+     - 506,682
+     - 022_corner_capacitance
+   * - 121
+     - both
+     - ``signoff run --release`` on run 120's databases: partition 30 passed, top 31 passed
+     - +0.285, +0.265
+     - 0
+     - +0.034, +0.085
+     -
+     - clean
+     -
+     - 022_corner_capacitance

@@ -8,62 +8,58 @@ copies of the stripe partition `tex_stripe` (128 wells wide each) and 18 SRAMs i
 specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, and the review
 of the plan is `doc/design_review.rst`.
 
-![Routed top level](runs/tex_top_routed_run92.png)
+![Routed top level](runs/tex_top_routed_run120.png)
 
-The picture shows the routed top level of run 92 (runs/017), which run 95 rebuilt byte for byte
-from a clean checkout (runs/018): the west column with the AHB
-bridge, JTAG and configuration logic, the four partitions with their 38.88 um channels and the
-wide TopMetal1 straps in them, the north strip, and the south strip with the two trace FIFO
-memories and the pass-through's pins in the gap between them. The routed partition is
-`runs/tex_stripe_routed_run84.png`.
+The picture shows the routed and repaired top level of release 1.2 (run 120, runs/022): the
+west column with the AHB bridge, JTAG and configuration logic, the four partitions with their
+38.88 um channels and the wide TopMetal1 straps in them, the north strip, and the south strip
+with the two trace FIFO memories and the pass-through's pins in the gap between them. The routed
+partition is `runs/tex_stripe_routed_run84.png`.
 
 ## Status
 
-The last signed-off state is release 1.1 (see Release). The flow on `main` adds the antenna
-fixes of runs/020, against the stricter antenna deck that sign-off does not run, and was built
-as run 104: the partition from a clean clone of `d1cdd5e`, the top from the same folder once it
-had been brought to `26f3ff4` (runs/020 tells why).
+Release 1.2 (commit `d81b71e`) signs off both levels. `make signoff SIGNOFF_ARGS=--record
+SIGNOFF_CORES=8` from a clean clone of it, in an empty environment apart from the tool paths,
+ended with status 0 after 2 hours 23 minutes (run 120, runs/022):
 
-- The partition signs off: `SIGNOFF PASS tex_stripe: 29 passed` with `--record`, and the release
-  bars on the same database pass with 30 (setup +0.285 ns, hold +0.034 ns, 47.33 mW).
-- The stricter antenna deck marks no gate in the partition's GDS nor in the top's with the
-  partitions merged (run 104), against 4 and 20 in release 1.1. `signoff/pending` no longer lists
-  it.
-- The top's sign-off fails on one path: `SIGNOFF FAIL tex_top: 29 passed; failed: slack`, setup
-  -0.097 ns at the slow corner from `u_trace_merge.turn[0]` to `write_data[30]`. Every other
-  check passes, hold +0.038 ns and 255.67 mW among them. `signoff/pending` lists the miss.
-- Own checks on run 104: scan shift of every chain and the four-state simulation pass, flat
-  timing misses the same path, and the flat clk skew is 0.682 ns against 0.7 ns at the slow
-  corner. The top's hand-off LEF gives antenna values on all 490 signal pins, and its check
-  passes.
+- `SIGNOFF PASS tex_stripe: 28 passed` and `SIGNOFF PASS tex_top: 30 passed`, `record` not
+  applicable in both since the run recorded its figures. The partition is equal to run 104's.
+- Every own check passes on the same databases: scan shift of every chain at both levels, the
+  four-state simulation, the edge bank test, flat timing of every mode with the clk skew at
+  0.655 ns against 0.7 ns, the top's floorplan check, and the stricter antenna deck with no gate
+  marked at either level.
+- `signoff run --release` passes on the same databases at both levels: 30 checks for the
+  partition and 31 for the top (run 121).
+- `signoff/pending` is empty.
 
-No commit of `main` is named release 1.2. That needs the top's setup met and `make signoff` run
-whole from a clean checkout. The table gives release 1.1's figures and, where they differ,
-run 104's (records in `runs/`, table in `runs/index.rst`).
+The top's setup miss of run 104 (-0.097 ns) came from the flow timing the slow corner on
+nominal wire capacitance, where sign-off takes 1.12 times nominal. The top's flow and both
+levels' timing views now use the corner capacitance, and the repair stage balances the
+partitions' clock pins to within 0.02 ns of each other (runs/022).
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured (release 1.2) | Run |
 |---|---|---|---|
-| clk period, partition | 7.407 ns | setup +0.032 ns, hold +0.012 ns; run 104 +0.285 ns and +0.034 ns | sign-off, runs 89, 95 and 104 |
-| clk period, top | 7.407 ns | setup +0.184 ns, hold +0.055 ns; run 104 -0.097 ns (one path) and +0.038 ns | sign-off, runs 93, 95 and 104 |
+| clk period, partition | 7.407 ns | setup +0.285 ns, hold +0.034 ns | sign-off, run 120 |
+| clk period, top | 7.407 ns | setup +0.265 ns, hold +0.085 ns | sign-off, run 120 |
 | throughput (`bench_wells_per_kcycle`) | at least 356 | 501 | bench workload, 8 lanes |
 | lanes | 6 to 8 | 8 | runs/001 |
-| partition cells (planned 17,000, ceiling 34,000) | 51,000 at synthesis | 19,473 at synthesis | sign-off, runs 89 and 95 |
-| power virus, windowed to the busy frames | | partition 47.15 mW, top 255.24 mW; run 104 47.33 mW and 255.67 mW | sign-off, runs 89, 93, 95 and 104 |
-| partition static drop | 0.4% | 0.069% (0.83 mV) on VSS, 0.052% on VDD | sign-off, run 89; map `runs/tex_stripe_drop_run85.png` (run 85) |
-| top static drop | 1.2% | VSS 0.853% (10.24 mV), VDD 0.845% (10.14 mV); run 104 VSS 0.856%, VDD 0.847% | sign-off, runs 93 and 104; map `runs/tex_top_drop_run93.png` |
-| drop summed at 1.25 times the power | 2% | VSS 1.15%, VDD 1.12% | runs 89 and 93 |
-| supply taps | | 28.8 to 42.6 mA each, 212.7 mA a rail | `scripts/tap_currents.py`, run 93 |
-| channels between partitions | 40 um | 38.88 um each | `scripts/check_floorplan_top.tcl`, runs 89 and 93 |
-| outline | die area at most 8,100,000 um2, aspect 2.8 to 3.2 (top), 1.2 to 1.4 (partition) | 8,074,508 um2 and 3.000; 1,113,000 um2 and 1.298 | sign-off goals, runs 89 and 93 |
-| partition DRC, LVS, antennas | clean | clean | sign-off, runs 89 and 95 |
-| top DRC, LVS, antennas | clean | clean (the kit's main rules) | sign-off, runs 93 and 95 |
-| antennas, stricter deck | | partition 4 gates, top 20 gates over a ratio of 200; run 104 none at either level | `scripts/strict_antenna.py`, runs 97 and 104 |
-| coverage, lines and branches | 90% | top 100% and 100%, partition 97.8% and 94.6% (after exclusions) | sign-off, runs 89 and 93 |
-| mutants, each level | 26 of 30, 14 of 20 | 26 of 30, 16 of 20; run 104 top 26 of 30, 18 of 20 | sign-off, runs 89, 93 and 104 |
-| flat clk skew and insertion delay | 0.7 ns, 5.1 ns | 0.656 ns and 3.337 ns at the slow corner, 0.348 ns and 1.539 ns at the fast; run 104 0.682 ns and 3.323 ns, 0.422 ns and 1.566 ns | `scripts/flat_timing.sh`, runs 93, 95 and 104 |
-| flat timing, every mode | met | met; worst setup +0.032 ns (func, slow), shift +1.467 ns, worst hold +0.012 ns; run 104 missed by the top's path, -0.097 ns in func and mbist | `scripts/flat_timing.sh`, runs 93, 95 and 104 |
-| scan shift, routed netlists | every chain | top 8 chains, 15,605 flip-flops; partition 4 chains, 2,883 | `tests/scan_shift.py`, runs 93 and 95 |
-| edge bank arbitration | every offset, 4-cycle bound | 352 sums, 48 collisions, bound held | `tests/edge_bank.sh`, CI and runs 93 and 95 |
+| partition cells (planned 17,000, ceiling 34,000) | 51,000 at synthesis | 19,473 at synthesis | sign-off, run 120 |
+| power virus, windowed to the busy frames | | partition 47.33 mW, top 256.32 mW | sign-off, run 120 |
+| partition static drop | 0.4% | VSS 0.068% (0.81 mV), VDD 0.064% (0.77 mV) | sign-off, run 120 |
+| top static drop | 1.2% | VSS 0.857% (10.28 mV), VDD 0.848% (10.18 mV) | sign-off, run 120 |
+| drop summed at 1.25 times the power | 2% | VSS 1.16%, VDD 1.14% | run 120 |
+| supply taps | | 28.8 to 42.9 mA each, 213.6 mA a rail | `scripts/tap_currents.py`, run 120 |
+| channels between partitions | 40 um | 38.88 um each | `scripts/check_floorplan_top.tcl`, run 120 |
+| outline | die area at most 8,100,000 um2, aspect 2.8 to 3.2 (top), 1.2 to 1.4 (partition) | 8,074,508 um2 and 3.000; 1,113,000 um2 and 1.298 | sign-off goals, run 120 |
+| partition DRC, LVS, antennas | clean | clean | sign-off, run 120 |
+| top DRC, LVS, antennas | clean | clean (the kit's main rules) | sign-off, run 120 |
+| antennas, stricter deck | | no gate over a ratio of 200 at either level | `scripts/strict_antenna.py`, run 120 |
+| coverage, lines and branches | 90% | top 100% and 100%, partition 97.8% and 94.6% (after exclusions) | sign-off, run 120 |
+| mutants, each level | 26 of 30, 14 of 20 | top 26 of 30, 18 of 20; partition 26 of 30, 16 of 20 | sign-off, run 120 |
+| flat clk skew and insertion delay | 0.7 ns, 5.1 ns | 0.655 ns and 3.375 ns at the slow corner, 0.440 ns and 1.588 ns at the fast | `scripts/flat_timing.sh`, run 120 |
+| flat timing, every mode | met | worst setup +0.265 ns (func and mbist, slow), shift +1.476 ns, worst hold +0.034 ns | `scripts/flat_timing.sh`, run 120 |
+| scan shift, routed netlists | every chain | top 8 chains, 15,605 flip-flops; partition 4 chains, 2,883 | `tests/scan_shift.py`, run 120 |
+| edge bank arbitration | every offset, 4-cycle bound | 352 sums, 48 collisions, bound held | `tests/edge_bank.sh`, CI and run 120 |
 
 RTL freeze: the RTL was frozen at commit `7c5f3e7`. One change followed, for a sign-off report:
 the configuration return is registered in the west column (commit `1386db7`, run 33's path
@@ -71,26 +67,26 @@ report).
 
 ## Open items
 
-`signoff/pending` lists the top's setup miss of run 104 (see Status). Beyond it:
+`signoff/pending` is empty. Beyond sign-off:
 
-- The flat clk skew had 0.044 ns of margin in release 1.1 and has 0.018 ns in run 104 (0.682 ns
-  at the slow corner). Inside a partition the sinks spread over 0.56 ns, since its SRAM clocks
-  come 0.3 to 0.45 ns early, which leaves little for the partitions' clock pins and the top's own
-  registers. The repair stage's estimate of its balance resizes overshot because one reconnected
-  net kept sign-off's wire to a removed buffer; it now estimates such nets from placement (run
-  106, runs/021). Its window's centre is still taken before the balance loop, and its later
-  repairs still read the old wire, and neither was changed.
+- The flat clk skew has 0.045 ns of margin (0.655 ns at the slow corner, run 120). Inside a
+  partition the sinks spread over 0.63 ns, since its SRAM clocks come 0.3 to 0.45 ns early, so
+  the partitions' clock pins must arrive within about 0.05 ns of each other; the repair stage
+  brings them to within 0.03 ns (runs/022).
+- The partition's own flow and repair stage still time the slow corner on nominal wire
+  capacitance; it signs off with 0.285 ns of setup slack, and its timing views, which the top
+  reads, carry the corner capacitance (runs/022).
 - The hold cells of the pixel inputs stand outside any fence in the north strip. They come from
   the tree stage's hold repair, and their registers in `u_pixel_distributor` belong to no fence.
   A probe that fenced those registers took 35 of 36 cells in but left 7 overflows and 0.09 ns
   less setup slack at global routing (run 107, runs/021), so the flow keeps them unfenced.
 - The top's DRC runs the kit's main rules only. The extra rules are left out at the top, as at a
   release, since two of their parts ran for almost three hours there without ending (runs/010).
-- Release 1.1 passes sign-off's antenna check, but the kit's deck with protection counted only
-  from the etched layer down (`scripts/strict_antenna.py`) marks 4 gates in its partition and
-  20 in its top (run 97). The flow on `main` leaves none at either level (run 104, runs/020). East
-  of `u_stripe_3` the core has no rows, so the tied link inputs there keep a tie cell 600 um away
-  and rely on the partition's pin diodes.
+- Sign-off's antenna check cannot see a gate whose driver or diode only a higher metal joins.
+  The kit's deck with protection counted only from the etched layer down
+  (`scripts/strict_antenna.py`) marks no gate in release 1.2 at either level (run 120), against
+  4 and 20 in release 1.1 (run 97). East of `u_stripe_3` the core has no rows, so the tied link
+  inputs there keep a tie cell 600 um away and rely on the partition's pin diodes.
 - `hresetn` must rise within 3 ns after a rising `hclk` edge (Koyukuk-TEX Interface, section
   Resets); the AHB bridge's registers take it directly, as AHB-Lite allows, and the crossing
   check passes with it timed against `hclk`.
@@ -98,11 +94,11 @@ report).
   in lockstep; its branches are the partition's uncovered code. The collision is exercised by the
   unit test `tests/edge_bank.sh` alone.
 - The general mutant bar is met with no margin at both levels (26 of 30). Two of run 95's
-  survivors now have bench tests, and runs/019 explains each other survivor from the RTL; one of
+  survivors have bench tests in release 1.2, and runs/019 explains each other survivor from the RTL; one of
   them, the `hclk` copy of `rst_n` never asserted, shows at a port only in a cycle that the
   interface leaves open.
 - The grid's current density is an estimate and sign-off does not check it (the plan's section
-  IR drop, run 109). The worst place is a Metal1 cell rail at 41.9% of its limit, against the
+  IR drop, run 109, on release 1.1's currents). The worst place is a Metal1 cell rail at 41.9% of its limit, against the
   process specification's limits for 105 C, which gives none for 125 C. The via figures are
   means over each array's cuts.
 - The bench's guarded assertions in the partition can fire on random start values before reset
@@ -110,13 +106,17 @@ report).
 
 ## Release
 
+Release 1.2 is commit `d81b71e`. `make signoff` from a clean checkout of it signs off both
+levels, passes every own check and writes the hand-off views (run 120, runs/022), and `signoff
+run --release` passes at both levels on the same databases (run 121). The run was given
+`SIGNOFF_ARGS=--record`, and the figures it wrote to `runs/signoff.csv` were committed after it
+(`7604468`), so the views' `MANIFEST` names `d81b71e` "with uncommitted changes". The hand-off
+views are described in `doc/integration.rst`.
+
 Release 1.1 is commit `75ca299`. `make signoff` from a clean checkout of it signs off both
 levels, passes every own check and writes the hand-off views (run 95, runs/018), and `signoff run
---release` passes at both levels on the same databases (run 96). The hand-off views are described
-in `doc/integration.rst`, and `build/handoff/MANIFEST` names the commit, the run and each file's
-SHA-256. The stricter antenna deck fails at both levels (see Open items). Commit `87b75b7`, after
-the release, restructures the top's repair stage; run on a copy of run 95's folder, that stage
-gave a database equal byte for byte to run 95's (run 99), and `make signoff` has not run on it.
+--release` passes at both levels on the same databases (run 96). The stricter antenna deck marks
+4 gates in its partition and 20 in its top (run 97).
 
 Release 1.0 is commit `eb33791`, signed off at both levels (runs 43, 58 and 60) and rebuilt from a
 clean checkout (run 63, runs/014). Two of the block's own checks miss in it, the flat clk skew
@@ -129,14 +129,30 @@ clean checkout (run 63, runs/014). Two of the block's own checks miss in it, the
   input pin but the clocks at both levels (`flow/pin_diodes.tcl`), a tie cell beside each tied
   partition pin with rows near it, and a 10% margin on the partition's last antenna repair. The
   stricter deck is part of `make checks`.
+- The top's flow, its repair stage's second round and both levels' timing views use sign-off's
+  wire capacitance at the slow and fast corners, 1.12 and 0.88 times nominal
+  (`flow/corner_rc.tcl`), and the repair stage balances the partitions' clock pins to within
+  0.02 ns of their mean (runs/022).
 - The top's hand-off LEF gives each signal pin its antenna values (`flow/top/lef_antenna.py`,
-  checked by `tests/lef_antenna.py`); the manifest's run line reads `run 104`.
+  checked by `tests/lef_antenna.py`); the manifest's run line names the run once.
 - The partition's repair stage gives register inputs short of hold a delay cell, and the top's
   repair stage estimates the balance nets it reconnects and repairs setup again on its second
   extraction.
 - Shared Tcl procedures live once in `flow/netlist.tcl` and `clock_balance.tcl` (runs/021).
 - Two new bench tests catch two of release 1.1's mutant survivors (runs/019), and the plan gives
   the grid's current density as an estimate (`scripts/current_density.py`).
+
+| Figure | Release 1.1 (runs 89 to 97) | Release 1.2 (run 120) |
+|---|---|---|
+| partition setup and hold | +0.032 and +0.012 ns | +0.285 and +0.034 ns |
+| top sign-off setup and hold | +0.184 and +0.055 ns | +0.265 and +0.085 ns |
+| flat setup, func and shift, slow | +0.032 and +1.467 ns | +0.265 and +1.476 ns |
+| flat clk skew, slow (limit 0.7 ns) | 0.656 ns | 0.655 ns |
+| flat clk insertion delay, slow (limit 5.1 ns) | 3.337 ns | 3.375 ns |
+| top power virus, windowed | 255.24 mW | 256.32 mW |
+| top static drop, worst rail | 0.853% (VSS) | 0.857% (VSS) |
+| top cell area | | 506,682 um2 |
+| gates over the stricter antenna deck's ratio, partition and top | 4 and 20 | none |
 
 ## Changes since release 1.0
 
@@ -209,8 +225,8 @@ The test command is `make ci` (what `.ci/run` calls). It runs, partly side by si
   orientation, routing layers, scan flops);
 - `signoff run --early` on the placed partition and on the top's synthesized netlist.
 
-From a clean clone on 15 cores, with a sign-off run beside it, it took 12 minutes on commit
-`df03731` and printed `ci: 9 passed, 0 failed`.
+From a clean clone on 15 cores, beside a `make signoff` run, it took under 11 minutes on commit
+`d81b71e` and printed `ci: 10 passed, 0 failed`.
 
 `make signoff` builds every level from the sources to GDS and runs `signoff` whole on the
 partition and then on the top, the own checks (`make checks`: the scan shift simulation of every
@@ -222,8 +238,9 @@ with the partition's views, in `build/handoff/`, listed in its `MANIFEST` with t
 the run given as `HANDOFF_RUN` and each file's SHA-256; the integration notes are
 `doc/integration.rst`). Each step runs even when an earlier one fails. `SIGNOFF_CORES` (12 by
 default) sets each sign-off run's cores and `SIGNOFF_ARGS` adds arguments such as `--record`.
-From a clean clone of `75ca299` with 8 cores for each step it took 2 hours 2 minutes, the top's
-sign-off verdict coming after 1 hour 54 minutes (run 95). The flow merges each level's GDS only
+From a clean clone of `d81b71e`, with the default 8 cores for the partition's flow, 4 for the
+top's and `SIGNOFF_CORES=8`, it took 2 hours 23 minutes, the partition's verdict coming after 54
+minutes and the top's after 2 hours 3 minutes (run 120). The flow merges each level's GDS only
 when the final DEF, or at the top the partition's views, have changed, so that no step remakes an
 earlier step's products. The drop maps
 in `runs/` are drawn by `scripts/drop_map.py` from a sign-off folder, and
