@@ -366,11 +366,12 @@ that it reports.
 The views of release 1.2 were built by ``make signoff`` from a clean
 checkout of commit ``d81b71e`` (run 120): the repaired top of that run, equal
 to run 119's, with the SPEF of its sign-off run, and the partition of the same
-run, equal to run 104's. ``build/handoff/MANIFEST`` names the commit and the
-run and gives each file's SHA-256; it also reads "with uncommitted changes",
-since ``--record`` rewrote ``runs/signoff.csv`` in that checkout before the
-views were written. The figures in these notes are release 1.2's, from run
-120 on those databases.
+run, equal to run 104's. The same folder, brought to release 1.2's commit
+``3cbe127``, which adds the recorded figures and these notes, ran ``make
+signoff`` again without running any flow stage (run 122), and its
+``build/handoff/MANIFEST`` names that commit and run and gives each file's
+SHA-256. The figures in these notes are release 1.2's, from run 120 on those
+databases.
 
 Antenna values of the LEF abstract
 ----------------------------------

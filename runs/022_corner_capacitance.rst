@@ -146,6 +146,17 @@ folder::
    SIGNOFF PASS tex_stripe: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS tex_top: 31 passed; not applicable: frozen, rebuilt, faults
 
+The same folder was then brought to ``3cbe127``, which adds the recorded figures and the notes
+and changes no flow input, and run 122 ran ``make signoff SIGNOFF_CORES=8 HANDOFF_RUN="run 122"``
+without ``--record``. No flow stage ran again. The sign-off runs and the own checks ran, and
+the hand-off views were copied again because sign-off's new SPEFs carry a new date line. It
+ended with status 0 after 49 minutes, every own check passing again::
+
+   SIGNOFF PASS tex_stripe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tex_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Its ``build/handoff/MANIFEST`` reads ``commit 3cbe127..., clean`` and ``run 122``.
+
 .. list-table::
    :header-rows: 1
 

@@ -1251,3 +1251,13 @@ corners. DRC is the router's count, or the kit's deck in a sign-off run.
      - clean
      -
      - 022_corner_capacitance
+   * - 122
+     - both
+     - run 120's folder at ``3cbe127``, ``make signoff`` without ``--record``: nothing rebuilt, partition 30 and top 31 passed, every own check passes
+     - +0.285, +0.265
+     - 0
+     - +0.034, +0.085
+     -
+     - clean
+     -
+     - 022_corner_capacitance

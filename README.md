@@ -18,9 +18,10 @@ partition is `runs/tex_stripe_routed_run84.png`.
 
 ## Status
 
-Release 1.2 (commit `d81b71e`) signs off both levels. `make signoff SIGNOFF_ARGS=--record
-SIGNOFF_CORES=8` from a clean clone of it, in an empty environment apart from the tool paths,
-ended with status 0 after 2 hours 23 minutes (run 120, runs/022):
+Release 1.2 (commit `3cbe127`) signs off both levels. Its flow, sources and constraints are
+those of `d81b71e`, and `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=8` from a clean clone
+of that commit, in an empty environment apart from the tool paths, ended with status 0 after 2
+hours 23 minutes (run 120, runs/022):
 
 - `SIGNOFF PASS tex_stripe: 28 passed` and `SIGNOFF PASS tex_top: 30 passed`, `record` not
   applicable in both since the run recorded its figures. The partition is equal to run 104's.
@@ -31,11 +32,14 @@ ended with status 0 after 2 hours 23 minutes (run 120, runs/022):
 - `signoff run --release` passes on the same databases at both levels: 30 checks for the
   partition and 31 for the top (run 121).
 - `signoff/pending` is empty.
+- In the same folder brought to `3cbe127`, which adds the recorded figures and these notes,
+  `make signoff` without `--record` ran no flow stage again and ended with status 0, both levels
+  signing off with the `record` check passed (run 122).
 
 The top's setup miss of run 104 (-0.097 ns) came from the flow timing the slow corner on
 nominal wire capacitance, where sign-off takes 1.12 times nominal. The top's flow and both
 levels' timing views now use the corner capacitance, and the repair stage balances the
-partitions' clock pins to within 0.02 ns of each other (runs/022).
+partitions' clock pins to within 0.02 ns of their mean (runs/022).
 
 | Target | Limit | Measured (release 1.2) | Run |
 |---|---|---|---|
@@ -106,12 +110,14 @@ report).
 
 ## Release
 
-Release 1.2 is commit `d81b71e`. `make signoff` from a clean checkout of it signs off both
-levels, passes every own check and writes the hand-off views (run 120, runs/022), and `signoff
-run --release` passes at both levels on the same databases (run 121). The run was given
-`SIGNOFF_ARGS=--record`, and the figures it wrote to `runs/signoff.csv` were committed after it
-(`7604468`), so the views' `MANIFEST` names `d81b71e` "with uncommitted changes". The hand-off
-views are described in `doc/integration.rst`.
+Release 1.2 is commit `3cbe127`. `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+`d81b71e`, whose flow, sources and constraints it shares, signs off both levels, passes every
+own check and writes the hand-off views (run 120, runs/022), and `signoff run --release` passes
+at both levels on the same databases (run 121). The figures that the run recorded in
+`runs/signoff.csv` were committed after it (`7604468`). On that folder brought to `3cbe127`,
+`make signoff` ran no flow stage again, signed off both levels with the `record` check passed and wrote
+the views' `MANIFEST` for `3cbe127` and run 122. The hand-off views are described in
+`doc/integration.rst`.
 
 Release 1.1 is commit `75ca299`. `make signoff` from a clean checkout of it signs off both
 levels, passes every own check and writes the hand-off views (run 95, runs/018), and `signoff run
@@ -151,7 +157,7 @@ clean checkout (run 63, runs/014). Two of the block's own checks miss in it, the
 | flat clk insertion delay, slow (limit 5.1 ns) | 3.337 ns | 3.375 ns |
 | top power virus, windowed | 255.24 mW | 256.32 mW |
 | top static drop, worst rail | 0.853% (VSS) | 0.857% (VSS) |
-| top cell area | | 506,682 um2 |
+| top cell area | 500,361 um2 | 506,682 um2 |
 | gates over the stricter antenna deck's ratio, partition and top | 4 and 20 | none |
 
 ## Changes since release 1.0
