@@ -49,8 +49,8 @@ partitions' clock pins to within 0.02 ns of their mean (runs/022).
 | lanes | 6 to 8 | 8 | runs/001 |
 | partition cells (planned 17,000, ceiling 34,000) | 51,000 at synthesis | 19,473 at synthesis | sign-off, run 120 |
 | power virus, windowed to the busy frames | | partition 47.33 mW, top 256.32 mW | sign-off, run 120 |
-| partition static drop | 0.4% | VSS 0.068% (0.81 mV), VDD 0.064% (0.77 mV) | sign-off, run 120 |
-| top static drop | 1.2% | VSS 0.857% (10.28 mV), VDD 0.848% (10.18 mV) | sign-off, run 120 |
+| partition static drop | 0.4% | VSS 0.068% (0.81 mV), VDD 0.064% (0.77 mV) | sign-off, run 120; map of run 85 in `runs/tex_stripe_drop_run85.png` |
+| top static drop | 1.2% | VSS 0.857% (10.28 mV), VDD 0.848% (10.18 mV) | sign-off, run 120; map of run 93 in `runs/tex_top_drop_run93.png` |
 | drop summed at 1.25 times the power | 2% | VSS 1.16%, VDD 1.14% | run 120 |
 | supply taps | | 28.8 to 42.9 mA each, 213.6 mA a rail | `scripts/tap_currents.py`, run 120 |
 | channels between partitions | 40 um | 38.88 um each | `scripts/check_floorplan_top.tcl`, run 120 |
