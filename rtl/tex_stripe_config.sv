@@ -59,7 +59,9 @@ module tex_stripe_config
     end
   end
 
-  // the request fields are held until the next request, so the access one cycle later still sees them
+  // The request fields are held until the next request, so the access one cycle later still sees
+  // them. They and the access registers below have no reset: they drive the memories' pins, and an
+  // asynchronous clear within the setup and hold window of a write could write another word.
   tex_clock_gate u_request_gate (
     .clk         (clk),
     .enable      (cfg_valid),
@@ -67,20 +69,12 @@ module tex_stripe_config
     .gated_clk   (request_clk)
   );
 
-  always_ff @(posedge request_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      select_q <= 1'b0;
-      write_q <= 1'b0;
-      memory_q <= '0;
-      config_address <= '0;
-      config_write_data <= '0;
-    end else begin
-      select_q <= cfg_select;
-      write_q <= cfg_write;
-      memory_q <= cfg_memory;
-      config_address <= cfg_addr;
-      config_write_data <= cfg_wdata;
-    end
+  always_ff @(posedge request_clk) begin
+    select_q <= cfg_select;
+    write_q <= cfg_write;
+    memory_q <= cfg_memory;
+    config_address <= cfg_addr;
+    config_write_data <= cfg_wdata;
   end
 
   // data-path reset from RUN
@@ -94,19 +88,15 @@ module tex_stripe_config
 
   assign datapath_rst_n = scan_mode ? rst_n : run_reset_q;
 
-  // the lanes give up the cycle in which the request is seen, and the access takes the memory pins in the next
+  // The lanes give up the cycle in which the request is seen, and the access takes the memory pins in
+  // the next. Under rst_n the access ends at the next clk edge, since valid_q is cleared.
   assign config_stall = valid_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      access_q <= '0;
-      access_write_q <= 1'b0;
-    end else begin
-      for (int m = 0; m < 3; m++) begin
-        access_q[m] <= valid_q & select_q & (memory_q == 2'(m)) & function_enable;
-      end
-      access_write_q <= write_q;
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 3; m++) begin
+      access_q[m] <= valid_q & select_q & (memory_q == 2'(m)) & function_enable;
     end
+    access_write_q <= write_q;
   end
 
   assign config_access = access_q;

@@ -191,6 +191,8 @@ module tex_stripe_lane_control
   logic             new_check_west;
   logic [4:0]       new_destination;
   logic [4:0]       new_block;
+  logic [4:0]       queued_block;
+  logic [4:0]       well_block;
 
   logic             open_pair;
   logic [2:0]       open_slot;
@@ -267,7 +269,19 @@ module tex_stripe_lane_control
   assign new_last = pair_index == segment_pairs;
   assign new_pass_end = new_last && segment == 8'(LAST_SEGMENT);
   assign new_check_west = segment == 8'd4;
-  assign new_block = pair_index == 3'd0 ? block_queue[queue_read] : block;
+  assign queued_block = segment == 8'(LAST_SEGMENT) ? well_block : block_queue[queue_read];
+  assign new_block = pair_index == 3'd0 ? queued_block : block;
+
+  // Well 127's last segment reuses the block read for its column-255 part at the start of the pass,
+  // and its own queue entry is dropped. Both read tile column 3's word, and a map write between the
+  // two reads would otherwise give the well both words.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      well_block <= '0;
+    end else if (go && reads && pair_index == 3'd0 && segment == 8'd1) begin
+      well_block <= block_queue[queue_read];
+    end
+  end
 
   // a column is released after its last use
   always_comb begin

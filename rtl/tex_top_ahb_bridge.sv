@@ -1,7 +1,8 @@
 // The response state machine is reset by hresetn itself, which AHB-Lite releases in step
 // with hclk, so an address phase in the first cycle after hresetn is answered (ERROR while the
 // synchronizers are still in reset) and never completes unseen. It does not take the copy of
-// rst_n, so an access in flight when rst_n arrives still ends with ERROR.
+// rst_n. An access in flight when rst_n arrives ends with ERROR, unless the clk side had
+// performed it before then; it is then answered OKAY with its read data.
 module tex_top_ahb_bridge (
   input  logic        hclk,
   input  logic        hresetn,
@@ -79,9 +80,6 @@ module tex_top_ahb_bridge (
       state <= IDLE;
       hreadyout <= 1'b1;
       hresp <= 1'b0;
-      access_write <= 1'b0;
-      access_address <= '0;
-      access_wdata <= '0;
       hrdata <= '0;
       error_seen <= 1'b0;
     end else begin
@@ -90,8 +88,6 @@ module tex_top_ahb_bridge (
           hresp <= 1'b0;
           if (accept) begin
             hreadyout <= 1'b0;
-            access_write <= hwrite;
-            access_address <= haddr[15:2];
             if (format_ok && peer_up) begin
               state <= DATA;
             end else begin
@@ -101,7 +97,6 @@ module tex_top_ahb_bridge (
           end
         end
         DATA: begin
-          access_wdata <= hwdata;
           if (!peer_up) begin
             hresp <= 1'b1;
             state <= ERROR;
@@ -120,8 +115,6 @@ module tex_top_ahb_bridge (
           end
         end
         RESPOND: begin
-          // the link is checked once more because a reset of the clk side while the
-          // acknowledge was up may have cleared the read data before it was taken
           if (peer_up && !error_seen) begin
             hreadyout <= 1'b1;
             state <= IDLE;
@@ -138,6 +131,18 @@ module tex_top_ahb_bridge (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // The request fields have no reset. The clk side can still take them at two clk edges after
+  // hresetn has cleared the request, and they must then be those of the access that was cut.
+  always_ff @(posedge hclk) begin
+    if (state == IDLE && accept) begin
+      access_write <= hwrite;
+      access_address <= haddr[15:2];
+    end
+    if (state == DATA) begin
+      access_wdata <= hwdata;
     end
   end
 

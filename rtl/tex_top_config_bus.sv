@@ -194,8 +194,6 @@ module tex_top_config_bus (
       address <= '0;
       wdata <= '0;
       acknowledge <= 1'b0;
-      response_data <= '0;
-      response_error <= 1'b0;
       pending <= '0;
     end else begin
       if (!ahb_up) begin
@@ -212,8 +210,6 @@ module tex_top_config_bus (
           end
         end
         EXECUTE: begin
-          response_error <= error;
-          response_data <= write ? '0 : register_data;
           if (!ahb_up) begin
             state <= IDLE;
           end else if (error || is_register) begin
@@ -227,13 +223,6 @@ module tex_top_config_bus (
         WAIT: begin
           pending <= pending_next;
           if (pending_next == '0) begin
-            if (write) begin
-              response_data <= '0;
-            end else if (is_coef) begin
-              response_data <= done_data[31:0];
-            end else begin
-              response_data <= {16'h0000, done_data[15:0]};
-            end
             acknowledge <= live & ahb_up;
             state <= ANSWER;
           end
@@ -248,6 +237,24 @@ module tex_top_config_bus (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // The response fields have no reset. The hclk side can still take them at two hclk edges after
+  // rst_n has cleared the acknowledge, and they must then be those of the access performed.
+  always_ff @(posedge clk) begin
+    if (state == EXECUTE) begin
+      response_error <= error;
+      response_data <= write ? '0 : register_data;
+    end
+    if (state == WAIT && pending_next == '0) begin
+      if (write) begin
+        response_data <= '0;
+      end else if (is_coef) begin
+        response_data <= done_data[31:0];
+      end else begin
+        response_data <= {16'h0000, done_data[15:0]};
+      end
     end
   end
 

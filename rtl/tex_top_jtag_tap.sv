@@ -40,27 +40,39 @@ module tex_top_jtag_tap (
   logic [3:0]  instruction;
   logic [3:0]  ir_shift;
   logic [31:0] dr_shift;
+  logic [1:0]  status_sync;
+  logic [1:0]  status_last;
   logic        busy_seen;
   logic        done_seen;
-  logic [17:0] fail_seen;
+  logic [17:0] report_seen;
 
-  // status from the clk domain; the fail flags are taken only while done is seen
+  // status from the clk domain
   tex_sync #(
     .WIDTH (2)
   ) u_status_sync (
     .clk   (tck),
     .rst_n (rst_n),
     .d     ({bist_done, bist_busy}),
-    .q     ({done_seen, busy_seen})
+    .q     (status_sync)
   );
 
+  // Busy and done change on one clk edge but can arrive one tck edge apart, so a status is taken
+  // only when two successive samples agree, and idle, busy and done are seen one at a time.
   always_ff @(posedge tck or negedge rst_n) begin
     if (!rst_n) begin
-      fail_seen <= '0;
+      status_last <= '0;
+      done_seen <= 1'b0;
+      busy_seen <= 1'b0;
     end else begin
-      fail_seen <= done_seen ? bist_report : '0;
+      status_last <= status_sync;
+      if (status_sync == status_last) begin
+        {done_seen, busy_seen} <= status_sync;
+      end
     end
   end
+
+  // the clk side holds the report while done can be seen here
+  assign report_seen = done_seen ? bist_report : '0;
 
   // state machine
   always_comb begin
@@ -122,7 +134,7 @@ module tex_top_jtag_tap (
           case (instruction)
             IR_IDCODE: dr_shift <= IDCODE_VALUE;
             IR_MBIST_START: dr_shift[0] <= bist_request;
-            IR_MBIST_STATUS: dr_shift[19:0] <= {fail_seen, done_seen, busy_seen};
+            IR_MBIST_STATUS: dr_shift[19:0] <= {report_seen, done_seen, busy_seen};
             default: dr_shift[0] <= 1'b0;
           endcase
         end

@@ -84,7 +84,6 @@ module tex_top_mbist (
       start <= 1'b0;
       busy <= 1'b0;
       done <= 1'b0;
-      report <= '0;
       bist_enable <= 1'b0;
       bist_write <= 1'b0;
       bist_read <= 1'b0;
@@ -160,7 +159,6 @@ module tex_top_mbist (
           if (count == 4'd1) begin
             busy <= 1'b0;
             done <= 1'b1;
-            report <= fail;
             state <= IDLE;
           end
         end
@@ -168,6 +166,14 @@ module tex_top_mbist (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // The report has no reset and is kept until the next run finishes. The TAP reads it only while it
+  // sees done, which it still does for a few tck edges after rst_n has cleared done.
+  always_ff @(posedge clk) begin
+    if (state == RAMP_DOWN && count == 4'd1) begin
+      report <= fail;
     end
   end
 

@@ -65,7 +65,7 @@ reason = "access request from the hclk side, taken on clk through a two-flop syn
 [[crossing]]
 scheme = "qualified"
 from = ["access_write", "access_address", "access_wdata"]
-reason = "held by the hclk side while the request is up, and taken on clk only after the synchronized request"
+reason = "loaded by the hclk side in the address and data phases and not reset, so they hold from before the request rises until the next access, through hresetn too; taken on clk only when an access starts, after the synchronized request"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -75,7 +75,7 @@ reason = "acknowledge and link state from the clk side, taken on hclk through tw
 [[crossing]]
 scheme = "qualified"
 from = ["response_data", "response_error"]
-reason = "held by the clk side while the acknowledge is up, and taken on hclk only after the synchronized acknowledge"
+reason = "written by the clk side on the edge that raises the acknowledge and not reset, so they hold while the synchronized acknowledge can still be seen, through rst_n too; taken on hclk only after the synchronized acknowledge"
 
 # memory BIST, started and read through the TAP
 [[crossing]]
@@ -86,12 +86,12 @@ reason = "BIST start request from the TAP, taken on clk through a two-flop synch
 [[crossing]]
 scheme = "synchroniser"
 from = ["bist_busy", "bist_done"]
-reason = "BIST status, taken on tck through two-flop synchronizers"
+reason = "BIST status, busy and done changing on one clk edge, taken on tck through a two-flop synchronizer and accepted only when two successive samples agree, so one state is seen at a time"
 
 [[crossing]]
 scheme = "qualified"
 from = ["bist_report"]
-reason = "fail flags are loaded once before done rises and then held; the TAP takes them only while the synchronized done is high"
+reason = "the report is loaded on the edge that raises done and not reset, so it holds until the next run finishes, through rst_n too; the TAP takes it only while its accepted done is high, two or more tck edges after done rose"
 
 # resets
 [[crossing]]
