@@ -282,11 +282,12 @@ Memory BIST
 ===========
 
 The memory BIST is started and read through the JTAG TAP, and the block has
-no boundary scan. The TAP follows the IEEE 1149.1 state machine with a 4-bit
-instruction register that captures 0001. ``tms`` and ``tdi`` are sampled on
-the rising edge of ``tck``, ``tdo`` changes on the falling edge, data shifts
-least significant bit first, and ``tdo_en`` is high in Shift-IR and
-Shift-DR.
+no boundary scan. The TAP follows the IEEE 1149.1 state machine, except that
+it stays in Test-Logic-Reset at the first two rising ``tck`` edges after
+``trst_n`` rises, where ``tms`` must be high. Its 4-bit instruction register
+captures 0001. ``tms`` and ``tdi`` are sampled on the rising edge of
+``tck``, ``tdo`` changes on the falling edge, data shifts least significant
+bit first, and ``tdo_en`` is high in Shift-IR and Shift-DR.
 
 .. table:: TAP instructions
 

@@ -357,14 +357,19 @@ bench must accept any number. At the nominal clocks they are:
    * - COEF or MAP, performed
      - 9 to 10
      - OKAY
-   * - wrong size or alignment, or a bridge side not up
+   * - wrong size or alignment, or a bridge side already seen down
      - none before the ERROR response
      - ERROR
+   * - ``rst_n`` asserted in the two ``hclk`` cycles before the address
+       phase or during the access
+     - up to 3 after the address phase or the assertion, whichever is later
+     - ERROR, or OKAY for an access already performed (below)
    * - IDLE or BUSY
      - 0
      - OKAY
 
-An access gets ERROR in these cases, and is then not performed:
+An access gets ERROR in these cases and, unless a reset cut it (below), is
+then not performed:
 
 .. list-table::
    :header-rows: 1
@@ -374,8 +379,10 @@ An access gets ERROR in these cases, and is then not performed:
      - Decided
    * - ``hsize`` is not 2 or ``haddr[1:0]`` is not 0
      - on hclk, at once
-   * - either bridge side is not up: ``hresetn`` or ``rst_n`` is low or has
-       risen in the last few cycles of either clock
+   * - either bridge side is not up: while ``rst_n`` is low, at the first
+       four rising ``hclk`` edges at which ``hresetn`` is high, and up to 5
+       ``hclk`` cycles, or 6 ``clk`` plus 3 ``hclk`` cycles, after ``rst_n``
+       rises
      - on hclk, at once or during the wait
    * - the address is not in the register table (including 0x001C)
      - on clk
@@ -386,21 +393,25 @@ An access gets ERROR in these cases, and is then not performed:
    * - a read or write of CONTROL, COEF or MAP while BIST is pending or busy
      - on clk
 
-A reset of either side during the access also ends it with ERROR. A COEF or
-MAP write that gets ERROR because of a reset may or may not have been
-performed and is to be written again. A register write that gets ERROR
-changes nothing. Accesses are performed in the order of their address
-phases, one at a time, so a read can never overtake the write before it.
+An access cut by ``rst_n`` ends with ERROR, unless the clk side had performed
+it before the reset reached the bridge; it may then end with OKAY, with valid
+read data. An access cut by ``hresetn`` ends with the OKAY that the reset
+forces (section Resets). A COEF or MAP write cut by either reset may or may
+not have been performed, and no other word is written, so one that gets
+ERROR is to be written again. A register write that gets ERROR changes
+nothing. Accesses are performed in the order of their address phases, one at
+a time, so a read can never overtake the write before it.
 
 JTAG
 ====
 
-The TAP follows the IEEE 1149.1 state machine on ``tck``. ``tms`` and ``tdi``
-are sampled on the rising edge and ``tdo`` changes on the falling edge. Data
-and instructions shift least significant bit first. The instruction register
-has 4 bits and captures 0001. Test-Logic-Reset, entered by ``trst_n`` or by
-five ``tck`` cycles with ``tms`` high, selects IDCODE and lowers the BIST
-start request.
+The TAP follows the IEEE 1149.1 state machine on ``tck``, except that it stays
+in Test-Logic-Reset at the first two rising ``tck`` edges after ``trst_n``
+rises, where ``tms`` must be high. ``tms`` and ``tdi`` are sampled on the
+rising edge and ``tdo`` changes on the falling edge. Data and instructions
+shift least significant bit first. The instruction register has 4 bits and
+captures 0001. Test-Logic-Reset, entered by ``trst_n`` or by five ``tck``
+cycles with ``tms`` high, selects IDCODE and lowers the BIST start request.
 
 .. list-table::
    :header-rows: 1
@@ -430,8 +441,10 @@ start request.
      - captures 0
 
 The fail report in MBIST_STATUS is a copy of the fail flags taken when BIST
-finishes, and reads as zero unless done is 1. AHB BIST_FAIL shows the live
-flags instead, so the two differ while BIST runs.
+finishes, and is kept through ``rst_n`` until the next run finishes. It reads
+as zero unless done is 1, and a capture shows idle, busy or done, one at a
+time. AHB BIST_FAIL shows the live flags instead, so the two differ while
+BIST runs.
 
 BIST starts at a rising edge of the start request as seen in the clk domain,
 a few ``clk`` cycles after Update-DR. A request that is already high when
@@ -463,7 +476,7 @@ Every reset asserts asynchronously. ``rst_n`` and ``trst_n`` may also be
 released at any time, and each domain takes their release through a two-flop
 synchronizer. ``hresetn`` is released in step with ``hclk``, as AHB-Lite
 requires of its reset, at most 3 ns after a rising ``hclk`` edge. The bridge's
-AHB-side registers take it directly, and the clk side takes it through a
+AHB response registers take it directly, and the clk side takes it through a
 synchronizer. In scan mode every reset is driven directly by the tester. The reasons for the minimum
 lengths are given in Koyukuk-TEX Specification, section Resets.
 
@@ -477,15 +490,17 @@ lengths are given in Koyukuk-TEX Specification, section Resets.
    * - ``rst_n``
      - 100 ns
      - ``pix_ready`` and ``trc_valid`` low, ``RUN`` 0,
-       registers at their reset values, BIST aborted (busy, done, fail flags
-       and report 0). AHB accesses get ERROR until both bridge sides are up.
+       registers at their reset values, BIST aborted (busy, done and fail
+       flags 0, so MBIST_STATUS reads the report as 0). AHB accesses get
+       ERROR until both bridge sides are up.
        After the reset the pixel bus stays closed until software sets
        ``RUN``
    * - ``hresetn``
      - 100 ns
      - ``hreadyout`` high and ``hresp`` OKAY while low. Pixel, trace,
-       pass-through, registers and BIST go on. Accesses get ERROR until both
-       bridge sides are up
+       pass-through, registers and BIST go on. An access cut by ``hresetn``
+       may or may not have been performed, and no other access is. Accesses
+       get ERROR until both bridge sides are up
    * - ``trst_n``
      - 2 tck cycles
      - TAP in Test-Logic-Reset, IDCODE selected, start request low. A running
@@ -512,10 +527,18 @@ Where requests meet
    * - COEF or MAP access while a frame is computed
      - The access takes one lane cycle from all four stripes in the same
        cycle and never waits for the lanes. A read returns the stored word. A
-       write takes effect for the lane reads issued after it, so the wells
-       computed around it may mix old and new values: each unit (one dye at
-       one window column of one well or partial sum) uses the old or the new
-       coefficient word entirely, and each well the old or the new map word.
+       write takes effect for the lane reads after it. The lane control reads
+       the map word of a well or partial sum up to four wells or partial sums
+       ahead of the lanes, well 127's two parts counting as two, but a frame's
+       first map word only after the frame's first beat is accepted, so a
+       write answered after that beat may miss part of well row 0. It reads a
+       coefficient word 2 cycles before its first products at 8 lanes and 3
+       cycles before at 6 and 7. The wells computed around a write may
+       therefore mix old and new values: each unit (one dye at one window
+       column of one well or partial sum) uses the old or the new coefficient
+       word entirely, and each well the old or the new map word, since well
+       127's columns 0 and 1 at the end of the pass use the map word read for
+       its column 2 at the start.
    * - Link beat and lane update on one edge-bank entry in one cycle
      - The lanes win and the link beat waits in the two-entry holding queue.
        The partial sum reaches the entry within 4 cycles of leaving the
@@ -535,7 +558,10 @@ Where requests meet
      - ``trc_valid`` is low.
    * - AHB access during ``rst_n``, ``hresetn`` or the synchronizer cycles
        after either
-     - ERROR, as above. No access is performed twice.
+     - An address phase while ``rst_n`` is low or in those cycles gets
+       ERROR, as above, and none is taken while ``hresetn`` is low. An access
+       cut by a reset ends as section AHB-Lite gives. No access is performed
+       twice.
    * - Pixel beat offered during ``rst_n``, with ``RUN`` 0 or during BIST
      - Not taken (``pix_ready`` low).
    * - BIST started in mid-traffic
@@ -803,7 +829,9 @@ high at the pin in cycle ``c``, ``c-1`` or ``c-2``. A read then returns the
 last word that a configuration read took from that memory (the region map
 for ``cfg_memory`` = 3). The access never
 waits for the lanes and is never refused. ``cfg_run`` at 0 does not affect
-it, but ``rst_n`` does.
+it. ``rst_n`` ends it at the next ``clk`` edge without ``cfg_done``. The
+request and memory access registers have no reset, so a write at the memory
+pins then may or may not have been performed, and no other word is written.
 
 BIST
 ----

@@ -173,11 +173,11 @@ records give them.
 
 A stripe completes ``128 / P`` wells a cycle, ``LANES/64`` up to rounding,
 and the block four times that. 480,000 wells at 100 frames/s need 48 M
-wells/s, 355.6 per 1,000 cycles, and every legal ``LANES`` meets it. The frame
-time is ``K`` passes plus about 512 cycles for the next frame's first pair
-(see Frame handling), for ``K = 938`` (938 rows of 512 wells cover 480,000
-wells), inside the 10 ms of a frame. Pixels are taken at ``512 / P`` beats a
-cycle, ``LANES/16`` up to rounding.
+wells/s, 355.6 per 1,000 cycles, and every legal ``LANES`` meets it. At full
+input and output rate the frame time is ``K`` passes plus about 512 cycles
+for the next frame's first pair (see Frame handling), for ``K = 938`` (938
+rows of 512 wells cover 480,000 wells), inside the 10 ms of a frame. Pixels
+are taken at ``512 / P`` beats a cycle, ``LANES/16`` up to rounding.
 
 ``LANES`` is a parameter of ``tex_pkg`` (8 unless the define ``TEX_LANES`` is
 given) and is set to 8. The first synthesis gave about 16,100 generic cells
@@ -235,8 +235,9 @@ frame. Its first pair only fills the row buffer. The intake starts writing it
 once the flush pass has read its columns, since a column is written back only
 after its last read, and then takes one beat a cycle, so the fill lasts about
 512 cycles. A frame of ``K`` well rows at full input rate therefore takes
-``K`` lane passes and the fill, about ``K + 0.5`` passes at 8 lanes, as the
-run records measure it.
+``K`` lane passes and the fill, about ``K + 0.5`` passes at 8 lanes. The run
+records give the rate within a frame, and the frame time has not been
+measured.
 
 The ``RUN`` bit of the control register holds the whole clk data path in
 reset while it is 0: the stripes' data path, the pixel distributor, the trace
@@ -347,7 +348,8 @@ them in lockstep. A coefficient or map write that completes after the last
 trace of a frame has left and before the first beat of the next frame is
 accepted applies to the whole next frame, so loads are made between frames
 or with ``RUN`` at 0. A write while a frame is computed takes effect for the
-lane reads issued after it.
+lane reads after it, within the bounds of Koyukuk-TEX Interface, section
+Where requests meet.
 
 The bridge carries one access at a time through a four-phase request and
 acknowledge handshake over two-flop synchronizers. ``hreadyout`` stays low
@@ -361,11 +363,13 @@ back through two registers, one beside the stripe and one in the west column
 Memory BIST and JTAG
 ====================
 
-The JTAG TAP follows the IEEE 1149.1 state machine with a 4-bit instruction
-register. Besides BYPASS and IDCODE it has MBIST_START, a one-bit register
-whose update raises or lowers the BIST start request, and MBIST_STATUS, which
-captures the busy, done and fail flags. The block has no boundary scan. The
-codes and data registers are given in Koyukuk-TEX Interface, section JTAG.
+The JTAG TAP has a 4-bit instruction register and follows the IEEE 1149.1
+state machine, except at the first two rising ``tck`` edges after ``trst_n``
+rises (Koyukuk-TEX Interface, section JTAG). Besides BYPASS and IDCODE it has
+MBIST_START, a one-bit register whose update raises or lowers the BIST start
+request, and MBIST_STATUS, which captures busy, done and the fail report. The
+block has no boundary scan. The codes and data registers are given in
+Koyukuk-TEX Interface, section JTAG.
 
 The clk side starts BIST on a rising edge of the synchronized start request.
 A request that is already high when ``rst_n`` ends is not an edge, and an
@@ -383,7 +387,8 @@ sequence is then:
 #. ``bist_enable`` falls 12 cycles after the last operation, once every
    compare has reached the fail flags.
 #. Two cycles later busy falls, done rises and the fail flags are copied
-   into the report that MBIST_STATUS reads.
+   into the report that MBIST_STATUS reads, which keeps them until the next
+   run finishes.
 
 BIST takes about 2,575 clk cycles (19 us) from the fall of ``RUN`` to
 done. The two cycles on each side of a ``bist_enable`` change keep every
@@ -394,8 +399,8 @@ background in every bit at its capture register and keeps a sticky fail flag
 per memory, and the top does the same for the two trace FIFO memories.
 Traffic in flight is lost, and every memory ends holding zeros, so the
 coefficients and the map are reloaded after BIST before software sets
-``RUN``. ``rst_n`` aborts a running BIST (busy, done, the fail flags and the
-report clear). ``trst_n`` and ``hresetn`` leave it running.
+``RUN``. ``rst_n`` aborts a running BIST (busy, done and the fail flags
+clear). ``trst_n`` and ``hresetn`` leave it running.
 
 Clocks
 ======
@@ -417,12 +422,14 @@ Clocks
      - JTAG TAP
 
 The three clocks are asynchronous to each other. Setup uncertainty is 3% of
-each period and hold uncertainty 50 ps. The crossings are the bridge's
-request and acknowledge, with the address and data held steady while they
+each period and hold uncertainty 50 ps. The crossings are the bridge's request
+and acknowledge, with the address, data and response held steady while they
 cross, the reset state passed between the bridge's two sides, and the TAP's
-start request and the BIST status. Every control signal among them passes
-the two-flop synchronizer wrapper ``tex_sync``. Clock gating uses
-only the wrapper ``tex_clock_gate`` (``sg13g2_slgcp_1``, test enable on
+start request and the BIST status, with the report held while done is seen.
+Every control signal among them passes the two-flop synchronizer wrapper
+``tex_sync``. The TAP takes busy and done only when two successive samples
+agree, so it sees idle, busy and done one at a time. Clock gating uses only
+the wrapper ``tex_clock_gate`` (``sg13g2_slgcp_1``, test enable on
 ``scan_en``).
 
 Resets
@@ -454,8 +461,8 @@ transfer while the logic behind it is in reset.
    * - ``hresetn``
      - 100 ns
      - Clears the AHB side of the bridge. The clk side drops the access in
-       progress through the copy on clk. The clk data path, the registers and
-       BIST keep running.
+       progress through the copy on clk unless it has already started it.
+       The clk data path, the registers and BIST keep running.
    * - ``trst_n``
      - 2 tck cycles (100 ns)
      - TAP to Test-Logic-Reset, instruction IDCODE, start request low. A
@@ -465,20 +472,26 @@ transfer while the logic behind it is in reset.
 first rising ``hclk`` edge at which ``hresetn`` is high, every transfer is
 answered, with ERROR until both bridge sides are up.
 
-Assertion clears every flip-flop of the domain at once, and ``rst_n`` and
-``hresetn`` also assert at once their copies in the other domain (``rst_n``
-synchronized to hclk and ``hresetn`` to clk). Like every synchronized reset,
-a copy stays low until two edges of its own clock after the reset rises.
-Each bridge side learns whether the other is up through a two-flop
-synchronizer that samples the other side's copy, so it sees the other side
-go down for at least one edge however short the reset was, drops its access
-and answers ERROR. The clk side's request synchronizer resets high, so a
-request left over from before a reset is never taken as a new one. No
-pipeline or handshake therefore has to drain while a reset is low, and the
-minimum length only has to carry the reset through its tree to every
-flip-flop with recovery and removal met. 100 ns, five hclk and thirteen clk
-periods, leaves wide margin for that. ``trst_n`` reaches only the TAP, whose
-flip-flops clear at once, and 2 tck cycles give the same margin.
+Assertion clears the domain's flip-flops at once, except the pass-through and
+the registers that the other side of a crossing, or a memory during a
+configuration access, samples while a reset can cut it: the bridge's request
+and response fields, the BIST report, and the stripes' configuration request
+and memory access registers. They have no reset, so that a reset cannot change
+them while they are sampled. ``rst_n`` and ``hresetn`` also assert at once
+their copies in the other domain (``rst_n`` synchronized to hclk and
+``hresetn`` to clk). Like every synchronized reset, a copy stays low until two
+edges of its own clock after the reset rises. Each bridge side learns whether
+the other is up through a two-flop synchronizer that samples the other side's
+copy, so it sees the other side go down for at least one edge however short
+the reset was. The clk side then drops an access that it has not started, and
+the hclk side ends the access as Koyukuk-TEX Interface, section AHB-Lite,
+gives. The clk side's request synchronizer resets high, so a request left over
+from before a reset is never taken as a new one. No pipeline or handshake
+therefore has to drain while a reset is low, and the minimum length only has
+to carry the reset through its tree to every flip-flop that it resets with
+recovery and removal met. 100 ns, five hclk and thirteen clk periods, leaves
+wide margin for that. ``trst_n`` reaches only the TAP, whose flip-flops clear
+at once, and 2 tck cycles give the same margin.
 
 At the top each reset is distributed by a buffer tree of its own, built by
 the flow after global placement and kept out of timing repair: from each
@@ -489,7 +502,8 @@ further away gets a repeater halfway. ``scan_mode``, which selects every
 synchronizer's reset source, gets a port buffer and a tree of the same kind.
 The functional recovery paths start at the synchronizers and have one clk
 period. In scan shift the synchronizers are bypassed, and ``rst_n`` must
-reach every flip-flop, the partitions' included, within its 7 ns bound.
+reach every flip-flop that it resets, the partitions' included, within its
+7 ns bound.
 Since the partitions' synchronizers take the clk reset through their bypass,
 the post-route repair gives each of their inputs a repeater chain of its own
 from the clk reset's source, in place of the full depth of that tree
