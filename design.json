@@ -54,6 +54,7 @@
       "+test=reset_clk",
       "+test=reset_ahb",
       "+test=reset_min",
+      "+test=reset_cut",
       "+test=bist",
       "+test=bist_fault +sram_fault",
       "+test=jtag",

@@ -2073,6 +2073,63 @@ module tex_top_tb;
     wait_traces(3000);
   endtask
 
+  // An access of ID, cut by rst_n at its minimum length at each ns from the hclk edge that takes its address
+  // phase to 330 ns after it, well past the answer. A cut read ends with ERROR or with OKAY and the identifier,
+  // a cut write with ERROR.
+  task automatic cut_id_accesses(input bit write, output int errors_cut, output int cuts);
+    int result;
+    int errors_seen;
+    logic [31:0] data;
+    errors_cut = 0;
+    cuts = 0;
+    for (int offset = 0; offset <= 330; offset++) begin
+      fork
+        if (write) begin
+          ahb_write(ADDRESS_ID, random32(), result);
+        end else begin
+          ahb_read(ADDRESS_ID, data, result);
+        end
+        begin
+          @(ahb_address_driven);
+          @(posedge hclk);
+          #(offset);
+          minimum_reset(0);
+        end
+      join
+      cuts = cuts + 1;
+      if (result == RESPONSE_ERROR) begin
+        errors_cut = errors_cut + 1;
+      end else if (write || result != RESPONSE_OKAY) begin
+        fail($sformatf("write of ID cut by rst_n %0d ns after its address phase: %s, expected ERROR", offset,
+                       response_text(result)));
+      end else if (data !== ID_VALUE) begin
+        fail($sformatf("read of ID cut by rst_n %0d ns after its address phase: OKAY with %h, expected ERROR or %h",
+                       offset, data, ID_VALUE));
+      end
+      wait_bridge(ADDRESS_ID, 1'b0, 32'h0, errors_seen);
+    end
+  endtask
+
+  task automatic run_reset_cut();
+    int errors_cut;
+    int cuts;
+    start_up(200.0);
+
+    // reads of ID
+    cut_id_accesses(1'b0, errors_cut, cuts);
+    $display("reads of ID cut by rst_n: %0d of %0d ended with ERROR", errors_cut, cuts);
+    if (errors_cut == 0 || errors_cut == cuts) begin
+      fail("bench: the cut reads did not end with both ERROR and OKAY, so the offsets do not span the access");
+    end
+
+    // writes of ID, which are refused
+    cut_id_accesses(1'b1, errors_cut, cuts);
+    $display("writes of ID cut by rst_n: %0d of %0d ended with ERROR", errors_cut, cuts);
+
+    hold_check = 1'b1;
+    read_expect(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF);
+  endtask
+
   task automatic run_bist();
     logic [31:0] data;
     int result;
@@ -2496,6 +2553,14 @@ module tex_top_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "reset_cut") begin
+      run_reset_cut();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (test_name == "bist") begin
       run_bist();
       test_finished = 1'b1;
@@ -2591,8 +2656,8 @@ module tex_top_tb;
     #0.2;
     scan_mode = 1'b0;
 
-    if (!(test_name inside {"workload", "frames", "stalls", "config", "reset_clk", "reset_ahb", "reset_min", "bist",
-                            "bist_fault", "jtag", "vectors", "edges"})) begin
+    if (!(test_name inside {"workload", "frames", "stalls", "config", "reset_clk", "reset_ahb", "reset_min", "reset_cut",
+                            "bist", "bist_fault", "jtag", "vectors", "edges"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_finished = 1'b1;
     end
