@@ -50,11 +50,10 @@
       "+test=workload",
       "+test=frames",
       "+test=stalls",
-      "+test=config",
+      "+test=config,map_write",
       "+test=reset_clk",
-      "+test=reset_ahb",
+      "+test=reset_ahb,reset_cut",
       "+test=reset_min",
-      "+test=reset_cut",
       "+test=bist",
       "+test=bist_fault +sram_fault",
       "+test=jtag",

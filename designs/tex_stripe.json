@@ -57,7 +57,7 @@
       "+test=workload",
       "+test=frames",
       "+test=stalls",
-      "+test=config",
+      "+test=config,map_write",
       "+test=reset_clk",
       "+test=reset_ahb",
       "+test=reset_min",

@@ -50,6 +50,7 @@ module tex_top_tb;
   localparam int PIXELS_RANDOM = 0;
   localparam int PIXELS_EDGES = 1;
   localparam int PIXELS_FULL = 2;
+  localparam int PIXELS_SMALL = 3;
 
   // trace stall patterns
   localparam int STALL_NONE = 0;
@@ -295,6 +296,11 @@ module tex_top_tb;
   bit          hold_pending = 1'b0;
   logic [63:0] hold_data;
 
+  // traces as taken, for a run that accepts either of two answers for a well
+  bit          trace_keep = 1'b0;
+  logic [63:0] kept_data [$];
+  int          kept_tag [$];
+
   // tag of a well: frame, well row, well column, stripe
   function automatic int well_tag(int frame, int row, int column, int stripe);
     return (frame << 20) | (row << 9) | (column << 2) | stripe;
@@ -397,6 +403,10 @@ module tex_top_tb;
     end
     tag = expected_tag.pop_front();
     last_trace_tag = tag;
+    if (trace_keep) begin
+      kept_data.push_back(word);
+      kept_tag.push_back(tag);
+    end
     frame = tag >> 20;
     row = (tag >> 9) & 2047;
     if (expected_check.pop_front()) begin
@@ -562,7 +572,7 @@ module tex_top_tb;
   function automatic void make_image(int rows, int style);
     for (int r = 0; r < 2 * rows; r++) begin
       for (int c = 0; c < COLUMNS; c++) begin
-        image[r][c] = style == PIXELS_FULL ? 10'd1023 : 10'(random_below(1024));
+        image[r][c] = style == PIXELS_FULL ? 10'd1023 : style == PIXELS_SMALL ? 10'(random_below(4)) : 10'(random_below(1024));
       end
       if (style == PIXELS_EDGES) begin
         for (int s = 0; s < STRIPES; s++) begin
@@ -2491,110 +2501,223 @@ module tex_top_tb;
     wait_traces(3000);
   endtask
 
-  // each run is a process of its own, which keeps the compiled bench small
-  bit test_started = 1'b0;
-  bit test_finished = 1'b0;
+  // Well 127 reads tile column 3's map word twice in a pass, for its column-255 part at the start and for
+  // its columns 0 and 1 at the end. A map write between the two reads must still give it one word.
+  task automatic run_map_write();
+    logic [63:0] old_trace [3][WELLS][STRIPES];
+    logic [63:0] new_trace [3][WELLS][STRIPES];
+    logic [15:0] old_word [2];
+    logic [15:0] new_word [2];
+    longint base;
+    longint wells_out;
+    int row;
+    int well;
+    int stripe;
+    bit old_match;
+    bit new_match;
+    start_up(200.0);
 
-  initial begin
-    wait (test_started);
-    if (test_name == "workload") begin
+    // blocks 0 to 3, tile column 3 of stripes 0 and 1 on own block 1
+    for (int b = 0; b < 4; b++) begin
+      load_block(b, 0);
+    end
+    block_base = 0;
+    block_choices = 4;
+    load_map_row(0, 1'b0);
+    for (int s = 0; s < 2; s++) begin
+      old_word[s] = {map_value[s][3][15:5], 5'd1};
+      new_word[s] = {map_value[s][3][15:5], 5'd2};
+      store_map(s, 3, old_word[s]);
+    end
+    configure(3, 0);
+    start_run();
+
+    // The frame is queued unchecked and its traces are kept and judged below, since a well of row 1 may give
+    // either of two answers. Small pixels seldom saturate a sum, so the two words give different traces.
+    kept_data.delete();
+    kept_tag.delete();
+    trace_keep = 1'b1;
+    base = traces_seen;
+    queue_random_frame(PIXELS_SMALL, 1'b0);
+
+    // references with the old and with the new word
+    for (int version = 0; version < 2; version++) begin
+      for (int s = 0; s < 2; s++) begin
+        map_value[s][3] = version == 0 ? old_word[s] : new_word[s];
+      end
+      for (int i = 0; i < 3; i++) begin
+        for (int j = 0; j < WELLS; j++) begin
+          for (int s = 0; s < STRIPES; s++) begin
+            if (version == 0) begin
+              old_trace[i][j][s] = reference_trace(frame_rows, out_shift, i, s, j);
+            end else begin
+              new_trace[i][j][s] = reference_trace(frame_rows, out_shift, i, s, j);
+            end
+          end
+        end
+      end
+    end
+    for (int s = 0; s < 2; s++) begin
+      if (old_trace[1][WELLS - 1][s] === new_trace[1][WELLS - 1][s]) begin
+        fail($sformatf("bench: well (1, 127) of stripe %0d is the same with either map word", s));
+      end
+    end
+
+    // The writes start once well 40 of row 1 has left, about a third into the pass that completes row 1, and
+    // so after that pass read the word for well 127's first part. They must end before well 96, the first of
+    // tile column 3, has left: the map is read a few wells ahead of the lanes and the traces leave a few wells
+    // behind them, so the pass has not yet read the word for well 127's rest. Timing by the traces holds at
+    // every lane count.
+    wait_trace_count(base + STRIPES * (WELLS + 40));
+    for (int s = 0; s < 2; s++) begin
+      ahb_set(s, 1'b1, map_address(s, 3), {16'h0, new_word[s]});
+      transfer_expect[s] = RESPONSE_OKAY;
+    end
+    ahb_run(2);
+    wells_out = (traces_seen - base) / STRIPES - WELLS;
+    $display("map writes ended with %0d wells of row 1 out", wells_out);
+    if (wells_out > 96) begin
+      fail($sformatf("the map writes ended with %0d wells of row 1 out, after tile column 3 began", wells_out));
+    end
+    wait_traces(3000);
+    trace_keep = 1'b0;
+
+    // row 0 was computed before the writes and row 2 after them; each well of row 1 takes one word
+    if (kept_data.size() != 3 * WELLS * STRIPES) begin
+      fail($sformatf("%0d traces of the frame kept, expected %0d", kept_data.size(), 3 * WELLS * STRIPES));
+    end
+    for (int n = 0; n < kept_data.size(); n++) begin
+      row = (kept_tag[n] >> 9) & 2047;
+      well = (kept_tag[n] >> 2) & 127;
+      stripe = kept_tag[n] & 3;
+      old_match = kept_data[n] === old_trace[row][well][stripe];
+      new_match = kept_data[n] === new_trace[row][well][stripe];
+      traces_checked = traces_checked + 1;
+      if ((row == 0 && !old_match) || (row == 2 && !new_match) || (row == 1 && !old_match && !new_match)) begin
+        fail($sformatf("%s: %s, old map word gives %s, new map word gives %s", tag_text(kept_tag[n]),
+                       trace_text(kept_data[n]), trace_text(old_trace[row][well][stripe]),
+                       trace_text(new_trace[row][well][stripe])));
+      end
+    end
+    kept_data.delete();
+    kept_tag.delete();
+  endtask
+
+  // Each test is a process of its own, which keeps the compiled bench small. A run takes the tests that
+  // +test names, separated by commas, one after the other.
+  string test_list [$];
+  string test_current = "";
+  bit    test_finished = 1'b0;
+  event  test_start;
+
+  always begin
+    @(test_start);
+    if (test_current == "workload") begin
       run_workload();
       test_finished = 1'b1;
     end
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "frames") begin
+  always begin
+    @(test_start);
+    if (test_current == "frames") begin
       run_frames();
       test_finished = 1'b1;
     end
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "stalls") begin
+  always begin
+    @(test_start);
+    if (test_current == "stalls") begin
       run_stalls();
       test_finished = 1'b1;
     end
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "config") begin
+  always begin
+    @(test_start);
+    if (test_current == "config") begin
       run_config();
       test_finished = 1'b1;
     end
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "reset_clk") begin
+  always begin
+    @(test_start);
+    if (test_current == "reset_clk") begin
       run_reset_clk();
       test_finished = 1'b1;
     end
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "reset_ahb") begin
+  always begin
+    @(test_start);
+    if (test_current == "reset_ahb") begin
       run_reset_ahb();
       test_finished = 1'b1;
     end
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "reset_min") begin
+  always begin
+    @(test_start);
+    if (test_current == "reset_min") begin
       run_reset_min();
       test_finished = 1'b1;
     end
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "reset_cut") begin
+  always begin
+    @(test_start);
+    if (test_current == "reset_cut") begin
       run_reset_cut();
       test_finished = 1'b1;
     end
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "bist") begin
+  always begin
+    @(test_start);
+    if (test_current == "bist") begin
       run_bist();
       test_finished = 1'b1;
     end
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "bist_fault") begin
+  always begin
+    @(test_start);
+    if (test_current == "bist_fault") begin
       run_bist_fault();
       test_finished = 1'b1;
     end
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "jtag") begin
+  always begin
+    @(test_start);
+    if (test_current == "jtag") begin
       run_jtag();
       test_finished = 1'b1;
     end
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "vectors") begin
+  always begin
+    @(test_start);
+    if (test_current == "vectors") begin
       run_vectors();
       test_finished = 1'b1;
     end
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "edges") begin
+  always begin
+    @(test_start);
+    if (test_current == "edges") begin
       run_edges();
+      test_finished = 1'b1;
+    end
+  end
+
+  always begin
+    @(test_start);
+    if (test_current == "map_write") begin
+      run_map_write();
       test_finished = 1'b1;
     end
   end
@@ -2617,6 +2740,16 @@ module tex_top_tb;
       clk_period = period;
     end
     void'($value$plusargs("test=%s", test_name));
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          test_list.push_back(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
+    end
     void'($value$plusargs("seed=%d", seed));
     random_state = 64'h9E37_79B9_7F4A_7C15 * (longint'(seed) + 1) ^ 64'hD1B5_4A32_D192_ED03;
     for (int i = 0; i < test_name.len(); i++) begin
@@ -2656,13 +2789,20 @@ module tex_top_tb;
     #0.2;
     scan_mode = 1'b0;
 
-    if (!(test_name inside {"workload", "frames", "stalls", "config", "reset_clk", "reset_ahb", "reset_min", "reset_cut",
-                            "bist", "bist_fault", "jtag", "vectors", "edges"})) begin
-      fail($sformatf("unknown test %s", test_name));
-      test_finished = 1'b1;
+    foreach (test_list[i]) begin
+      if (!(test_list[i] inside {"workload", "frames", "stalls", "config", "reset_clk", "reset_ahb", "reset_min",
+                                 "reset_cut", "bist", "bist_fault", "jtag", "vectors", "edges", "map_write"})) begin
+        fail($sformatf("unknown test %s", test_list[i]));
+      end
     end
-    test_started = 1'b1;
-    wait (test_finished);
+    if (errors == 0) begin
+      foreach (test_list[i]) begin
+        test_finished = 1'b0;
+        test_current = test_list[i];
+        -> test_start;
+        wait (test_finished);
+      end
+    end
 
     clk_cycles(20);
     if (expected_data.size() != 0) begin

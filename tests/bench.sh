@@ -16,7 +16,7 @@ while getopts "l:s:o:" option; do
   esac
 done
 shift $((OPTIND - 1))
-tests="${*:-workload frames stalls config reset_clk reset_ahb reset_min reset_cut bist bist_fault jtag vectors edges}"
+tests="${*:-workload frames stalls config,map_write reset_clk reset_ahb,reset_cut reset_min bist bist_fault jtag vectors edges}"
 
 work="${folder:-build/bench}/lanes${lanes:-default}"
 mkdir -p "$work"
@@ -47,9 +47,9 @@ fi
 status=0
 for test in $tests; do
   arguments="+test=$test"
-  if [ "$test" = bist_fault ]; then
-    arguments="$arguments +sram_fault"
-  fi
+  case ",$test," in
+    *,bist_fault,*|*,bist_status,*) arguments="$arguments +sram_fault" ;;
+  esac
   if [ -n "$seed" ]; then
     arguments="$arguments +seed=$seed"
   fi
