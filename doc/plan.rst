@@ -174,7 +174,7 @@ records give them.
 A stripe completes ``128 / P`` wells a cycle, ``LANES/64`` up to rounding,
 and the block four times that. 480,000 wells at 100 frames/s need 48 M
 wells/s, 355.6 per 1,000 cycles, and every legal ``LANES`` meets it. At full
-input and output rate the frame time is ``K`` passes plus about 512 cycles
+input and output rate the frame time is ``K`` passes plus at most 512 cycles
 for the next frame's first pair (see Frame handling), for ``K = 938`` (938
 rows of 512 wells cover 480,000 wells), inside the 10 ms of a frame. Pixels
 are taken at ``512 / P`` beats a cycle, ``LANES/16`` up to rounding.
@@ -233,11 +233,14 @@ with the even row reading as zero, without waiting for input, so the frame's
 last well row leaves at once. The next accepted beat is beat 0 of the next
 frame. Its first pair only fills the row buffer. The intake starts writing it
 once the flush pass has read its columns, since a column is written back only
-after its last read, and then takes one beat a cycle, so the fill lasts about
-512 cycles. A frame of ``K`` well rows at full input rate therefore takes
-``K`` lane passes and the fill, about ``K + 0.5`` passes at 8 lanes. The run
-records give the rate within a frame, and the frame time has not been
-measured.
+after its last read, and then takes one beat a cycle, so the fill lasts at
+most 512 cycles. A frame of ``K`` well rows at full input and output rate
+therefore takes ``K`` lane passes and the fill, about ``K + 0.5`` passes at 8
+lanes. Run 124 measured frames of 3 and 9 well rows back to back at 1,024 x
+``K`` + 487 cycles at 8 lanes and 1,366 x ``K`` + 476 at 6 lanes, from each
+frame's last trace to the next. From its first beat to its last trace, a
+single frame after idle input took 1,024 x ``K`` + 544 cycles at 8 lanes and
+1,366 x ``K`` + 545 at 6.
 
 The ``RUN`` bit of the control register holds the whole clk data path in
 reset while it is 0: the stripes' data path, the pixel distributor, the trace
