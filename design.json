@@ -55,7 +55,7 @@
       "+test=reset_ahb,reset_cut",
       "+test=reset_min",
       "+test=bist",
-      "+test=bist_fault +sram_fault",
+      "+test=bist_fault,bist_status +sram_fault",
       "+test=jtag",
       "+test=vectors",
       "+test=edges"

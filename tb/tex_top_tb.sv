@@ -199,6 +199,9 @@ module tex_top_tb;
     end
   end
 
+  // tck may stop low, so a test that places a later tck edge lengthens the next low phase by tck_pause
+  real tck_pause = 0.0;
+
   initial begin
     tck = 1'b0;
     #11.7;
@@ -207,6 +210,10 @@ module tex_top_tb;
       #(TCK_PERIOD / 2.0);
       tck = 1'b0;
       #(TCK_PERIOD / 2.0 - SAMPLE_LEAD);
+      if (tck_pause > 0.0) begin
+        #(tck_pause);
+        tck_pause = 0.0;
+      end
       -> tck_sample;
       #(SAMPLE_LEAD);
     end
@@ -1270,6 +1277,17 @@ module tex_top_tb;
     end
   end
 
+  // time of the latest Capture-DR edge
+  realtime tap_capture_time = 0.0;
+  int tap_state_at_edge = TAP_RESET;
+
+  always @(posedge tck) begin
+    if (tap_state_at_edge == TAP_CAPTURE_DR) begin
+      tap_capture_time = $realtime;
+    end
+    tap_state_at_edge = tap_state;
+  end
+
   task automatic tap_step(input bit mode, input bit data_in, output bit data_out);
     @(negedge tck);
     tms = mode;
@@ -1445,6 +1463,34 @@ module tex_top_tb;
     tap_instruction(IR_MBIST_STATUS);
     tap_shift_dr(20, 64'h0, out);
     status = out[19:0];
+  endtask
+
+  // An MBIST_STATUS scan that captures at the given time. Its Capture-DR edge comes 3.5 tck cycles after
+  // the falling edge at which it is asked for. A low phase about ten cycles before is lengthened, so that
+  // the synchronizer edges before the capture keep their period.
+  task automatic bist_status_at(input realtime capture, output logic [19:0] status);
+    logic [63:0] out;
+    realtime pause;
+    int cycles;
+    @(negedge tck);
+    while (capture - $realtime >= 10.5 * TCK_PERIOD) begin
+      @(negedge tck);
+    end
+    pause = capture - $realtime - 3.5 * TCK_PERIOD;
+    if (pause < 0.0) begin
+      fail($sformatf("bench: an MBIST_STATUS capture at %0t is asked for too late", capture));
+      pause = 0.0;
+    end
+    cycles = int'($floor(pause / TCK_PERIOD));
+    tck_pause = pause - cycles * TCK_PERIOD;
+    repeat (cycles) begin
+      @(negedge tck);
+    end
+    tap_shift_dr(20, 64'h0, out);
+    status = out[19:0];
+    if (tap_capture_time < capture - 0.01 || tap_capture_time > capture + 0.01) begin
+      fail($sformatf("bench: MBIST_STATUS captured at %0t, expected at %0t", tap_capture_time, capture));
+    end
   endtask
 
   // polls MBIST_STATUS until done and checks a pass everywhere
@@ -2284,6 +2330,131 @@ module tex_top_tb;
     end
   endtask
 
+  // MBIST_STATUS must show one state at a time: busy with report 0, done with the whole report, or idle.
+  // Every memory fails (+sram_fault), so the report is 3ffff. Each run captures once across the rise of
+  // done and, in the first runs, once after rst_n, an eighth of a tck cycle later than in the run before.
+  // The first capture after a start is stepped alike, but comes at least 13 tck cycles after done falls,
+  // since the instruction must change after MBIST_START. The bench does not look inside the block, so
+  // done is placed from the fall of pix_ready at the start: done falls 3 clk cycles before it and rises
+  // 2,575 after.
+  localparam int STATUS_RUNS = 33;
+  localparam int STATUS_RESET_RUNS = 21;
+  localparam int DONE_FALL_LEAD = 3;
+  localparam int DONE_RISE_CYCLES = 2575;
+  // a sixteenth of a cycle off the grid, so that no tck edge meets the edge at which done changes or rst_n falls
+  localparam real START_FIRST = 14.0625;
+  localparam real RISE_FIRST = 1.5625;
+  localparam real RESET_FIRST = 0.5625;
+  localparam logic [19:0] STATUS_IDLE = 20'h00000;
+  localparam logic [19:0] STATUS_BUSY = 20'h00001;
+  localparam logic [19:0] STATUS_DONE = {18'h3FFFF, 2'b10};
+
+  realtime clk_rise_time = 0.0;
+  realtime clk_period_seen = 0.0;
+  realtime pix_ready_fall_time = -1.0;
+  bit      pix_ready_high = 1'b0;
+
+  always @(posedge clk) begin
+    clk_period_seen = $realtime - clk_rise_time;
+    clk_rise_time = $realtime;
+  end
+
+  always begin
+    @(clk_sample);
+    if (pix_ready_high && !pix_ready) begin
+      pix_ready_fall_time = clk_rise_time;
+    end
+    pix_ready_high = pix_ready;
+  end
+
+  task automatic run_bist_status();
+    logic [19:0] status;
+    realtime start_time;
+    realtime done_rise;
+    realtime capture;
+    real position;
+    real lead;
+    real first_done;
+    bit finished;
+    bit busy_seen;
+    bit done_seen;
+    int errors_seen;
+    start_up(200.0);
+    finished = 1'b0;
+    busy_seen = 1'b0;
+    done_seen = 1'b0;
+    first_done = -1.0;
+    for (int r = 0; r < STATUS_RUNS; r++) begin
+      // RUN set, so that pix_ready marks the start
+      start_run();
+      pix_ready_fall_time = -1.0;
+      bist_request(1'b1);
+      fork
+        tap_instruction(IR_MBIST_STATUS);
+        for (int i = 0; i < 40 && pix_ready_fall_time < 0.0; i++) begin
+          clk_cycles(1);
+        end
+      join
+      if (pix_ready_fall_time < 0.0) begin
+        fail("pix_ready did not fall after the BIST start");
+        return;
+      end
+      quiet_check = 1'b1;
+      run_on = 1'b0;
+      start_time = pix_ready_fall_time - DONE_FALL_LEAD * clk_period_seen;
+      done_rise = pix_ready_fall_time + DONE_RISE_CYCLES * clk_period_seen;
+
+      // soon after the start, which follows a finished run or rst_n
+      position = START_FIRST + (r % 24) / 8.0;
+      bist_status_at(start_time + position * TCK_PERIOD, status);
+      if (status !== STATUS_BUSY && !(finished && status === STATUS_DONE)) begin
+        fail($sformatf("MBIST_STATUS %h captured %0.4f tck cycles after the start, expected busy with report 0%s",
+                       status, position, finished ? " or done with report 3ffff" : ""));
+      end
+      bist_request(1'b0);
+      tap_instruction(IR_MBIST_STATUS);
+
+      // across the rise of done
+      position = RISE_FIRST + r / 8.0;
+      bist_status_at(done_rise + position * TCK_PERIOD, status);
+      if (status === STATUS_BUSY) begin
+        busy_seen = 1'b1;
+      end else if (status === STATUS_DONE) begin
+        done_seen = 1'b1;
+        if (first_done < 0.0) begin
+          first_done = position;
+        end
+      end else begin
+        fail($sformatf("MBIST_STATUS %h captured %0.4f tck cycles after done rose, %s", status, position,
+                       "expected busy with report 0 or done with report 3ffff"));
+      end
+
+      // rst_n shortly before a capture
+      finished = r >= STATUS_RESET_RUNS;
+      if (!finished) begin
+        lead = RESET_FIRST + r / 8.0;
+        capture = $realtime + 12.0 * TCK_PERIOD;
+        fork
+          begin
+            #(capture - lead * TCK_PERIOD - $realtime);
+            pulse_rst_n(RESET_MIN_NS);
+          end
+          bist_status_at(capture, status);
+        join
+        if (status !== STATUS_DONE && status !== STATUS_IDLE) begin
+          fail($sformatf("MBIST_STATUS %h captured %0.4f tck cycles after rst_n fell, %s", status, lead,
+                         "expected done with report 3ffff or idle with report 0"));
+        end
+        registers_after_clk_reset();
+        wait_bridge(ADDRESS_ID, 1'b0, 32'h0, errors_seen);
+      end
+    end
+    if (!busy_seen || !done_seen) begin
+      fail("the captures across the rise of done did not see both busy and done");
+    end
+    $display("MBIST_STATUS first read done with the report %0.4f tck cycles after done rose", first_done);
+  endtask
+
   task automatic run_jtag();
     logic [3:0] captured;
     logic [63:0] out;
@@ -2692,6 +2863,14 @@ module tex_top_tb;
 
   always begin
     @(test_start);
+    if (test_current == "bist_status") begin
+      run_bist_status();
+      test_finished = 1'b1;
+    end
+  end
+
+  always begin
+    @(test_start);
     if (test_current == "jtag") begin
       run_jtag();
       test_finished = 1'b1;
@@ -2791,7 +2970,8 @@ module tex_top_tb;
 
     foreach (test_list[i]) begin
       if (!(test_list[i] inside {"workload", "frames", "stalls", "config", "reset_clk", "reset_ahb", "reset_min",
-                                 "reset_cut", "bist", "bist_fault", "jtag", "vectors", "edges", "map_write"})) begin
+                                 "reset_cut", "bist", "bist_fault", "bist_status", "jtag", "vectors", "edges",
+                                 "map_write"})) begin
         fail($sformatf("unknown test %s", test_list[i]));
       end
     end

@@ -16,7 +16,7 @@ while getopts "l:s:o:" option; do
   esac
 done
 shift $((OPTIND - 1))
-tests="${*:-workload frames stalls config,map_write reset_clk reset_ahb,reset_cut reset_min bist bist_fault jtag vectors edges}"
+tests="${*:-workload frames stalls config,map_write reset_clk reset_ahb,reset_cut reset_min bist bist_fault,bist_status jtag vectors edges}"
 
 work="${folder:-build/bench}/lanes${lanes:-default}"
 mkdir -p "$work"
