@@ -53,7 +53,7 @@
       "+test=config,map_write",
       "+test=reset_clk",
       "+test=reset_ahb,reset_cut",
-      "+test=reset_min",
+      "+test=reset_min,reset_hold",
       "+test=bist",
       "+test=bist_fault,bist_status +sram_fault",
       "+test=jtag",

@@ -60,7 +60,7 @@
       "+test=config,map_write",
       "+test=reset_clk",
       "+test=reset_ahb",
-      "+test=reset_min",
+      "+test=reset_min,reset_hold",
       "+test=bist",
       "+test=jtag",
       "+test=vectors",

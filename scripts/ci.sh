@@ -21,6 +21,9 @@ rm -f "$log"/*.result
 step top_function signoff run signoff/tex_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_tex_top &
 step stripe_function signoff run signoff/tex_stripe.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_tex_stripe &
 
+# whole bench at 8 lanes, with its monitors
+step bench tests/bench.sh -o build/ci/bench &
+
 # no control output unknown after reset, four-state
 step four_state tests/four_state.sh -o build/ci/four_state &
 
@@ -56,4 +59,4 @@ for name in top_function stripe_function stripe_early top_early; do
   grep -h '^SIGNOFF' "$log/$name.log" 2>/dev/null
 done
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 10 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 11 ]

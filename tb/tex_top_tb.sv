@@ -1131,6 +1131,24 @@ module tex_top_tb;
     end
   endtask
 
+  // reads one map word; a word that may hold either of two values is settled here
+  task automatic read_back_map(input int s, input int a);
+    logic [31:0] data;
+    int result;
+    ahb_read(map_address(s, a), data, result);
+    if (result != RESPONSE_OKAY) begin
+      fail($sformatf("read of map %0d word %0d: %s", s, a, response_text(result)));
+    end else if (map_state[s][a] == WORD_KNOWN && data[15:0] !== map_value[s][a]) begin
+      fail($sformatf("map %0d word %0d reads %h, written %h", s, a, data[15:0], map_value[s][a]));
+    end else if (map_state[s][a] == WORD_EITHER && data[15:0] !== map_value[s][a] && data[15:0] !== map_other[s][a]) begin
+      fail($sformatf("map %0d word %0d reads %h, neither the old %h nor the new %h", s, a, data[15:0], map_value[s][a],
+                     map_other[s][a]));
+    end else begin
+      map_value[s][a] = data[15:0];
+      map_state[s][a] = WORD_KNOWN;
+    end
+  endtask
+
   task automatic forget_memories();
     for (int m = 0; m < 2; m++) begin
       for (int a = 0; a < 256; a++) begin
@@ -2186,6 +2204,200 @@ module tex_top_tb;
     read_expect(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF);
   endtask
 
+  // the registers that a cut write must leave alone; OUT_SHIFT may also hold the other value given
+  task automatic check_registers_kept(input int shift_other);
+    logic [31:0] data;
+    int result;
+    read_expect(ADDRESS_CONTROL, {31'h0, run_on}, 32'hFFFF_FFFF);
+    read_expect(ADDRESS_FRAME_ROWS, frame_rows - 1, 32'hFFFF_FFFF);
+    read_expect(ADDRESS_COEF_HIGH, {16'h0, coef_high}, 32'hFFFF_FFFF);
+    ahb_read(ADDRESS_OUT_SHIFT, data, result);
+    if (result != RESPONSE_OKAY) begin
+      fail($sformatf("read of OUT_SHIFT: %s", response_text(result)));
+    end else if (data !== out_shift && data !== shift_other) begin
+      fail($sformatf("OUT_SHIFT reads %h, neither the old %0d nor the new %0d", data, out_shift, shift_other));
+    end else begin
+      out_shift = int'(data);
+    end
+  endtask
+
+  // In a zero-delay run a reset clears every register of its tree at once, so the ports cannot show a
+  // register that the reset clears while another clock or a macro samples it. The monitors that
+  // tests/bench.sh binds into the design watch the request fields and the macro pins, and count the cuts
+  // that reach them.
+  task automatic run_reset_hold();
+    string kinds [3] = '{"COEF", "MAP", "OUT_SHIFT"};
+    int errors_seen;
+    int result;
+    int counts [3];
+    int performed;
+    int memory;
+    int stripe;
+    int word;
+    int block;
+    int shift;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [15:0] high;
+    real step;
+    start_up(200.0);
+    prepare(2, 10);
+
+    // hresetn alone stepped in eighths of a clk cycle over four clk cycles from the hclk edge after the
+    // address phase, at which the request to the clk side rises, across the edges at which the clk side
+    // takes it, with rst_n high
+    step = clk_period / 8.0;
+    for (int kind = 0; kind < 3; kind++) begin
+      counts = '{0, 0, 0};
+      performed = 0;
+      high = 16'(random32());
+      write_okay(ADDRESS_COEF_HIGH, {16'h0, high});
+      coef_high = high;
+      for (int offset = 0; offset < 33; offset++) begin
+        memory = offset % 2;
+        stripe = offset % STRIPES;
+        word = 64 + offset;
+        shift = out_shift;
+        case (kind)
+          0: begin
+            store_coef(memory, word, random_coefficients(0, memory));
+            high = 16'(random32());
+            write_okay(ADDRESS_COEF_HIGH, {16'h0, high});
+            coef_high = high;
+            address = coef_address(memory, word);
+            data = random32();
+          end
+          1: begin
+            store_map(stripe, word, 16'(random32()));
+            address = map_address(stripe, word);
+            data = {16'h0, 16'(random32())};
+          end
+          default: begin
+            shift = (out_shift + random_between(1, 15)) % 16;
+            address = ADDRESS_OUT_SHIFT;
+            data = shift;
+          end
+        endcase
+        fork
+          ahb_write(address, data, result);
+          begin
+            @(ahb_address_driven);
+            repeat (2) @(posedge hclk);
+            #(offset * step);
+            hresetn = 1'b0;
+            #(RESET_MIN_NS);
+
+            // released in step with hclk, as AHB-Lite releases it
+            @(posedge hclk);
+            #1.0;
+            hresetn = 1'b1;
+          end
+        join
+        counts[result] = counts[result] + 1;
+        if (kind < 2) begin
+          note_write(address, data, result);
+        end else if (result == RESPONSE_OKAY) begin
+          out_shift = shift;
+        end
+        wait_bridge(ADDRESS_ID, 1'b0, 32'h0, errors_seen);
+
+        // a coefficient read loads COEF_HIGH with the word's upper bits
+        if (kind == 0) begin
+          read_back_coef(memory, word);
+          coef_high = coef_value[memory][word][47:32];
+          performed = performed + int'(coef_value[memory][word] === {high, data});
+        end else if (kind == 1) begin
+          read_back_map(stripe, word);
+          performed = performed + int'(map_value[stripe][word] === data[15:0]);
+        end
+        check_registers_kept(shift);
+        if (kind == 2) begin
+          performed = performed + int'(out_shift == shift);
+        end
+      end
+      read_back_all();
+      write_okay(ADDRESS_COEF_HIGH, {16'h0, coef_high});
+      $display("hresetn across 33 %s writes: %0d OKAY, %0d ERROR, %0d without response, %0d performed", kinds[kind],
+               counts[0], counts[1], counts[2], performed);
+    end
+
+    // rst_n alone stepped in sixths of a clk cycle over five clk cycles from the fourth clk edge after the
+    // request rises, across the cycle in which the write drives the macro pins
+    step = clk_period / 6.0;
+    for (int kind = 0; kind < 2; kind++) begin
+      counts = '{0, 0, 0};
+      performed = 0;
+      for (int offset = 0; offset < 31; offset++) begin
+        memory = offset % 2;
+        stripe = offset % STRIPES;
+        word = 128 + offset;
+        if (kind == 0) begin
+          store_coef(memory, word, random_coefficients(0, memory));
+          high = 16'(random32());
+          write_okay(ADDRESS_COEF_HIGH, {16'h0, high});
+          coef_high = high;
+          address = coef_address(memory, word);
+          data = random32();
+        end else begin
+          store_map(stripe, word, 16'(random32()));
+          address = map_address(stripe, word);
+          data = {16'h0, 16'(random32())};
+        end
+        fork
+          ahb_write(address, data, result);
+          begin
+            @(ahb_address_driven);
+            repeat (2) @(posedge hclk);
+            repeat (4) @(posedge clk);
+            #(offset * step);
+            minimum_reset(0);
+          end
+        join
+        counts[result] = counts[result] + 1;
+
+        // rst_n has cleared COEF_HIGH in the mirror, so the coefficient word is recorded here
+        if (kind == 0) begin
+          if (result == RESPONSE_OKAY) begin
+            coef_value[memory][word] = {high, data};
+            coef_state[memory][word] = WORD_KNOWN;
+          end else begin
+            coef_other[memory][word] = {high, data};
+            coef_state[memory][word] = WORD_EITHER;
+          end
+        end else begin
+          note_write(address, data, result);
+        end
+        wait_bridge(ADDRESS_ID, 1'b0, 32'h0, errors_seen);
+        if (kind == 0) begin
+          read_back_coef(memory, word);
+          coef_high = coef_value[memory][word][47:32];
+          performed = performed + int'(coef_value[memory][word] === {high, data});
+        end else begin
+          read_back_map(stripe, word);
+          performed = performed + int'(map_value[stripe][word] === data[15:0]);
+        end
+      end
+      read_back_all();
+      $display("rst_n across 31 %s writes: %0d OKAY, %0d ERROR, %0d without response, %0d performed", kinds[kind],
+               counts[0], counts[1], counts[2], performed);
+    end
+
+    // a checked frame while map and coefficient words that it does not use are written
+    hold_check = 1'b1;
+    configure(2, 10);
+    load_used_blocks(0, 1'b1);
+    start_run();
+    queue_random_frame(PIXELS_RANDOM, 1'b1);
+    wait_trace_count(traces_seen + 40);
+    block = (block_base + 16) % 32;
+    map_writes(8, 28);
+    for (int a = 0; a < 4; a++) begin
+      store_coef(a % 2, block * 8 + a, random_coefficients(0, a % 2));
+    end
+    wait_traces(3000);
+    read_back_all();
+  endtask
+
   task automatic run_bist();
     logic [31:0] data;
     int result;
@@ -2839,6 +3051,14 @@ module tex_top_tb;
 
   always begin
     @(test_start);
+    if (test_current == "reset_hold") begin
+      run_reset_hold();
+      test_finished = 1'b1;
+    end
+  end
+
+  always begin
+    @(test_start);
     if (test_current == "reset_cut") begin
       run_reset_cut();
       test_finished = 1'b1;
@@ -2970,8 +3190,8 @@ module tex_top_tb;
 
     foreach (test_list[i]) begin
       if (!(test_list[i] inside {"workload", "frames", "stalls", "config", "reset_clk", "reset_ahb", "reset_min",
-                                 "reset_cut", "bist", "bist_fault", "bist_status", "jtag", "vectors", "edges",
-                                 "map_write"})) begin
+                                 "reset_hold", "reset_cut", "bist", "bist_fault", "bist_status", "jtag", "vectors",
+                                 "edges", "map_write"})) begin
         fail($sformatf("unknown test %s", test_list[i]));
       end
     end

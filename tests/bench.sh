@@ -1,5 +1,6 @@
 #!/bin/sh
-# Builds the top-level bench on the RTL with the SRAM models in tb/models and runs the named tests.
+# Builds the top-level bench on the RTL with the SRAM models in tb/models and the monitors in
+# tests/bench_monitors.sv, and runs the named tests.
 # usage: tests/bench.sh [-l LANES] [-s SEED] [-o FOLDER] [test ...]
 set -e
 cd "$(dirname "$0")/.."
@@ -16,7 +17,7 @@ while getopts "l:s:o:" option; do
   esac
 done
 shift $((OPTIND - 1))
-tests="${*:-workload frames stalls config,map_write reset_clk reset_ahb,reset_cut reset_min bist bist_fault,bist_status jtag vectors edges}"
+tests="${*:-workload frames stalls config,map_write reset_clk reset_ahb,reset_cut reset_min,reset_hold bist bist_fault,bist_status jtag vectors edges}"
 
 work="${folder:-build/bench}/lanes${lanes:-default}"
 mkdir -p "$work"
@@ -40,7 +41,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $d
   --top-module tex_top_tb -Mdir "$work/obj" -o tex_top_tb \
   rtl/tex_pkg.sv $(ls rtl/*.sv | grep -v tex_pkg.sv) \
   tb/models/*.sv "$work/sg13g2_slgcp_1.v" \
-  tb/tex_top_tb.sv > "$work/build.log" 2>&1 || { grep -m 20 "%Error" "$work/build.log"; echo "build failed"; exit 1; }
+  tb/tex_top_tb.sv tests/bench_monitors.sv > "$work/build.log" 2>&1 || { grep -m 20 "%Error" "$work/build.log"; echo "build failed"; exit 1; }
 echo "build: $(( $(date +%s) - start )) s"
 fi
 
@@ -56,7 +57,8 @@ for test in $tests; do
   begin=$(date +%s.%N)
   "$work/obj/tex_top_tb" $arguments +period_ns=7.407 > "$work/$test.log" 2>&1 || true
   elapsed=$(echo "$(date +%s.%N) - $begin" | bc)
-  last=$(grep -v "^- \|^$" "$work/$test.log" | tail -1)
+  # the monitors print their totals after the verdict
+  last=$(grep -v "^- \|^$\|^monitors: " "$work/$test.log" | tail -1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" "$work/$test.log"; then
     verdict=PASS
   else
