@@ -8,9 +8,10 @@ below is a fault that such a case showed, with the fix now in Koyukuk-TEX
 Specification and the bench or flow run that covers it. Rows R9 and C1 to C3
 come from a second reading of the plan after the first fixes, row V1
 from verification of the RTL, and rows L1 and L2 from a reading of the
-routed levels and their sign-off configurations. Bench runs are
-named as in the testbench (workload, frames, stalls, config, reset_clk,
-reset_ahb, reset_min, bist, bist_fault, jtag, vectors, edges).
+routed levels and their sign-off configurations. Bench tests are
+named as in the testbench (workload, frames, stalls, config, map_write,
+reset_clk, reset_ahb, reset_cut, reset_min, reset_hold, bist, bist_fault,
+bist_status, jtag, vectors, edges).
 
 .. list-table::
    :header-rows: 1

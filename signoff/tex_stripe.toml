@@ -64,6 +64,13 @@ to_ns = "power_to_ns"
 macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 6.16
 macro_mw.RM_IHPSG13_1P_256x16_c2_bm_bist = 1.68
 
+# the partition at its own ports: configuration around bist_enable, reset values, link beats
+# that meet the lanes' deposits
+[[extra_bench]]
+top = "tex_stripe_tb"
+files = ["tests/stripe_tb.sv"]
+plusargs = ["+test=config", "+test=links"]
+
 # code that no input reaches
 [[coverage.exclude]]
 module = "tex_stripe_lane_control"
