@@ -38,8 +38,9 @@ set bist_status_first [get_cells {u_jtag_tap.u_status_sync.first*}]
 set_max_delay 7.0 -ignore_clock_latency -from $bist_status -to $bist_status_first
 set_false_path -hold -from $bist_status -to $bist_status_first ;# asynchronous clocks, no hold relation
 
-# clk to tck: fail flags, held after done rises and taken after the synchronized done
+# clk to tck: BIST report, held from the rise of done until the next run finishes and captured
+# into MBIST_STATUS only while the accepted done is high
 set bist_report [get_cells {u_mbist.report*}]
-set bist_report_capture [get_cells {u_jtag_tap.fail_seen*}]
+set bist_report_capture [get_cells {u_jtag_tap.dr_shift*}]
 set_max_delay 7.0 -ignore_clock_latency -from $bist_report -to $bist_report_capture
 set_false_path -hold -from $bist_report -to $bist_report_capture ;# asynchronous clocks, no hold relation
