@@ -313,8 +313,12 @@ proc input_capacitance {master} {
 }
 
 proc mend_antennas {report skip} {
+  mend_pins [antenna_pins $report] $skip
+}
+
+proc mend_pins {ratios skip} {
   set buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-  dict for {pin_name factor} [antenna_pins $report] {
+  dict for {pin_name factor} $ratios {
     set pin [get_pins -quiet $pin_name]
     if {$pin eq ""} { utl::error FLW 961 "antenna report names $pin_name, which is not a pin" }
     set cell [get_cells -of_objects $pin]
@@ -396,6 +400,11 @@ proc route_changes {snapshot} {
 set chained [fence_inputs]
 
 mend_antennas $antenna_report $chained
+
+# The stricter deck (scripts/strict_antenna.py) marked these two gates on run 126's repaired top,
+# at ratios of 200.1 and 202.1, where check_antennas counts a driver's diffusion that only a higher
+# metal joins. Both cells come from the route that this stage starts from, so their names hold.
+mend_pins {fanout18442/A 1.0005 hold18829/A 1.0105} {}
 join_fences $routed
 
 hold_nets
