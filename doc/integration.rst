@@ -98,24 +98,24 @@ drop figures hold only when the parent connects all twelve.
    N3   4,101.6   north
    ===  ========  ==============
 
-At the power virus the block draws 256.32 mW (run 120), 213.6 mA a rail, with
+At the power virus the block draws 254.78 mW (run 126), 212.3 mA a rail, with
 the SRAM accesses that the workload does not make added as Koyukuk-TEX
 Specification, section SRAM duty and power virus, derives. The current of
 each tap below is the current that leaves its source square in sign-off's
-solution (``scripts/tap_currents.py`` on run 120), which sums to the rail's
+solution (``scripts/tap_currents.py`` on run 126), which sums to the rail's
 current. The parent sizes its feed for 1.25 times these currents.
 
-.. table:: Tap currents at the power virus (run 120)
+.. table:: Tap currents at the power virus (run 126)
 
    ===  ===========  ===========
    Tap  VDD (mA)     VSS (mA)
    ===  ===========  ===========
-   S1   34.28        34.24
-   S2   32.46        28.80
-   S3   29.63        30.38
-   N1   37.43        38.80
-   N2   38.89        38.51
-   N3   40.91        42.86
+   S1   34.06        34.02
+   S2   32.32        28.68
+   S3   29.52        30.28
+   N1   37.11        38.46
+   N2   38.72        38.32
+   N3   40.60        42.57
    ===  ===========  ===========
 
 Drop left to the parent
@@ -130,10 +130,10 @@ section IR drop). The parent may add, at 1.25 times the power:
 
 .. code-block:: text
 
-   VDD   24 mV - 1.25 x (10.18 mV + 0.77 mV) = 10.3 mV
-   VSS   24 mV - 1.25 x (10.28 mV + 0.81 mV) = 10.1 mV
+   VDD   24 mV - 1.25 x (10.11 mV + 0.90 mV) = 10.2 mV
+   VSS   24 mV - 1.25 x (10.21 mV + 0.88 mV) = 10.1 mV
 
-Both figures are from run 120, the top's and the partition's sign-off. Both
+Both figures are from run 126, the top's and the partition's sign-off. Both
 levels are within their shares. The two worst drops
 need not lie in one place, so their sum keeps the parent's figure on the safe
 side. The block's two limits make up the whole
@@ -158,16 +158,16 @@ column (Koyukuk-TEX Specification, section Clock tree).
    ===============================  ======  ==================
    Figure                           Corner  Value
    ===============================  ======  ==================
-   ``clk`` mean register arrival    slow    3.236 ns (run 120)
-   ``clk`` mean register arrival    fast    1.404 ns (run 120)
-   ``clk`` insertion delay, flat    slow    3.375 ns (run 120)
-   ``clk`` insertion delay, flat    fast    1.588 ns (run 120)
-   ``clk`` skew, flat               slow    0.655 ns (run 120)
-   ``clk`` skew, flat               fast    0.440 ns (run 120)
-   ``hclk`` mean register arrival   slow    0.530 ns (run 120)
-   ``hclk`` mean register arrival   fast    0.221 ns (run 120)
-   ``tck`` mean register arrival    slow    0.884 ns (run 120)
-   ``tck`` mean register arrival    fast    0.381 ns (run 120)
+   ``clk`` mean register arrival    slow    3.289 ns (run 126)
+   ``clk`` mean register arrival    fast    1.453 ns (run 126)
+   ``clk`` insertion delay, flat    slow    3.462 ns (run 126)
+   ``clk`` insertion delay, flat    fast    1.598 ns (run 126)
+   ``clk`` skew, flat               slow    0.697 ns (run 126)
+   ``clk`` skew, flat               fast    0.351 ns (run 126)
+   ``hclk`` mean register arrival   slow    0.529 ns (run 126)
+   ``hclk`` mean register arrival   fast    0.221 ns (run 126)
+   ``tck`` mean register arrival    slow    0.857 ns (run 126)
+   ``tck`` mean register arrival    fast    0.365 ns (run 126)
    ===============================  ======  ==================
 
 The mean register arrivals are those of the top's port registers, from its sign-off run.
@@ -175,10 +175,10 @@ The flat figures cover every register and SRAM clock pin of the top and the
 four partitions, against limits of 5.1 ns for the insertion delay and 0.7 ns
 for the skew (Koyukuk-TEX Timing, section Clock skew and insertion delay).
 The skew limit is the block's own, from its ``clk`` pin to its sinks, and
-the parent has no share in it. The block meets both, with 0.045 ns of margin
-on the skew at the slow corner. There the partitions' clock pins arrive 1.520
-to 1.549 ns after the ``clk`` pin, each partition's sinks spread over 0.63 ns
-after it, and the top's own registers spread over 0.616 ns (run 120).
+the parent has no share in it. The block meets both, with 0.003 ns of margin
+on the skew at the slow corner. There the partitions' clock pins arrive 1.559
+to 1.638 ns after the ``clk`` pin, each partition's sinks spread over 0.577 ns
+after it, and the top's own registers spread over 0.540 ns (run 126).
 
 Every port budget counts from the mean arrival of its clock at the block's
 registers, and the hand-off SDC carries that reference. The parent's
@@ -260,16 +260,17 @@ synchronizer pass its raw reset.
    ======  ========  =============================================  ======================
    Chain   Clock     Path                                           Length
    ======  ========  =============================================  ======================
-   0 to 3  ``clk``   ``scan_in[k]``, chain ``k`` of ``u_stripe_0``  2,880 (chain 0), 2,884
+   0 to 3  ``clk``   ``scan_in[k]``, chain ``k`` of ``u_stripe_0``  2,888 each
                      to ``u_stripe_3``, ``scan_out[k]``, with no
                      flip-flop of the top
    4 to 6  ``clk``   the top's own ``clk`` flip-flops               1,325 each
    7       ``hclk``  the top's ``hclk`` flip-flops                  98
    ======  ========  =============================================  ======================
 
-The lengths are those of the routed netlists of run 120, which the scan shift
-simulation shifted through every chain, 15,605 flip-flops in 3,184 cycles at
-40 ns (Koyukuk-TEX Verification, section Scan shift simulation).
+The lengths are those of the routed netlists signed off in run 126, which the
+scan shift simulation of that run shifted through every chain, 15,625
+flip-flops in 3,188 cycles at 40 ns (Koyukuk-TEX Verification, section Scan
+shift simulation).
 
 To shift, the tester sets ``scan_en`` and ``scan_mode`` to 1, holds
 ``rst_n`` and ``hresetn`` at 1, holds ``trst_n`` and ``tck`` at 0 so that
@@ -364,14 +365,12 @@ that it reports.
                ``tex_stripe_*.lib``
    ==========  ===========================  ==================================================
 
-The views of release 1.2 were built by ``make signoff`` from a clean
-checkout of commit ``d81b71e`` (run 120): the repaired top of that run, equal
-to run 119's, with the SPEF of its sign-off run, and the partition of the same
-run, equal to run 104's. The same folder, brought to release 1.2's commit
-``3cbe127``, which adds the recorded figures and these notes, ran ``make
-signoff`` again without running any flow stage (run 122), and its
-``build/handoff/MANIFEST`` names that commit and run and gives each file's
-SHA-256. The figures in these notes are release 1.2's, from run 120 on those
+The views of release 1.3 were built by ``make signoff`` in one folder. The
+partition's flow and repair ran at commit ``97d6f1b`` (run 123) and the top's
+at commit ``01a2c0a`` (run 125), and both levels were signed off and handed
+off at ``01a2c0a`` (run 126), the top with the SPEF of its sign-off run. The
+folder's ``build/handoff/MANIFEST`` names run 126 and gives each file's
+SHA-256. The figures in these notes are release 1.3's, from run 126 on those
 databases.
 
 Antenna values of the LEF abstract
@@ -391,16 +390,16 @@ written without antenna values as before.
 
 A partition pin on a port's net adds nothing to the sums, since the
 partition's abstract gives no antenna areas, and the step's log names every
-cell pin without antenna areas that it meets. No port net of run 120 reaches
+cell pin without antenna areas that it meets. No port net of run 126 reaches
 a partition pin, and its log names none. Every input but ``clk``, ``hclk``
 and ``tck`` has an ``sg13g2_antennanp`` diode fixed beside its pin, so 487 of
 the 490 signal pins carry a diffusion area. The nine inputs that reach no
 other cell (``hburst``, ``hprot``, ``hmastlock`` and ``htrans[0]``) carry the
 diode's diffusion and no gate area. The LEF of release 1.1 was written before
-this step and has none. The values below are those of release 1.2's
-hand-off LEF (run 120).
+this step and has none. The values below are those of release 1.3's
+hand-off LEF (run 126).
 
-.. table:: Antenna values of some pins (run 120)
+.. table:: Antenna values of some pins (run 126)
 
    =================  ======  ========================  ========================  ================================
    Pin                Layer   Gate area (um\ :sup:`2`)  Diffusion (um\ :sup:`2`)  Cells on the net
@@ -419,13 +418,13 @@ without diffusion, and rises from 3,200 at 0.16 um\ :sup:`2` of diffusion.
 On the three clock inputs, which have no diode, the parent may therefore add
 metal of up to 200 times the gate area, summed over the layers up to the one
 being etched, before the net needs a diode of its own: 290 um\ :sup:`2` on
-each. Every other pin has at least 0.7086 um\ :sup:`2` of diffusion in run
-120, so the diffusion ratio of 3,200 or more applies to it. The block's own
+each. Every other pin has at least 0.7068 um\ :sup:`2` of diffusion in run
+126, so the diffusion ratio of 3,200 or more applies to it. The block's own
 wire from the pin to its cells counts in the same sum but is not given in
 the LEF (it has no ``ANTENNAPARTIALMETALAREA``) and has not been measured pin
 by pin, so the parent must leave room for it. The pin diodes stand on the
 free site nearest each pin. On ``hresetn`` the diode stands 30 um and the
-input buffer about 60 um from the pin (run 120's DEF).
+input buffer about 270 um from the pin (run 126's DEF).
 
 Not checked
 ===========
@@ -433,12 +432,12 @@ Not checked
 - Sign-off's antenna check runs the kit's deck, which counts a diode or a
   driver that only a higher metal joins. The block's own run of that deck
   with protection counted only from the etched layer down
-  (``scripts/strict_antenna.py``) marks no gate at either level of release
-  1.2 (run 120), where release 1.1 had 4 in the partition and 20 in the top
-  (run 97).
-- The flat ``clk`` skew is met with 0.045 ns of margin at the slow corner.
+  (``scripts/strict_antenna.py``) marks no gate in the partition of release
+  1.3 and 4 gates in the top, at ratios of 200.1 and 202.1 against 200 (run
+  126), where release 1.1 had 4 in the partition and 20 in the top (run 97).
+- The flat ``clk`` skew is met with 0.003 ns of margin at the slow corner.
 - The hand-off views in ``build/handoff`` come from whichever databases
-  ``make handoff`` last built; the tap currents and drops above are run 120's.
+  ``make handoff`` last built; the tap currents and drops above are run 126's.
 - Sign-off judges static drop only. The current density in the taps, the
   ring and the straps is an estimate (Koyukuk-TEX Specification, section IR
   drop) and is not checked.
