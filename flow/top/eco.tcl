@@ -399,12 +399,13 @@ proc route_changes {snapshot} {
 # fenced registers' input paths
 set chained [fence_inputs]
 
-mend_antennas $antenna_report $chained
-
 # The stricter deck (scripts/strict_antenna.py) marked these two gates on run 126's repaired top,
 # at ratios of 200.1 and 202.1, where check_antennas counts a driver's diffusion that only a higher
 # metal joins. Both cells come from the route that this stage starts from, so their names hold.
+# They are mended before the reported antennas, since a buffer inserted after those resizes stopped
+# the resizer with EST-0104 (run 127).
 mend_pins {fanout18442/A 1.0005 hold18829/A 1.0105} {}
+mend_antennas $antenna_report $chained
 join_fences $routed
 
 hold_nets
