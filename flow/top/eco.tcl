@@ -333,10 +333,20 @@ proc mend_pins {ratios skip} {
       puts "antenna: $pin_name at [format %.2f $factor] times the ratio, $master to $choice"
       replace_cell $cell $choice
     } else {
+      # The buffer is made in odb: insert_buffer stops with EST-0104 on sign-off's parasitics (run 127).
       set name [eco_name eco_antenna $pin_name]
       puts "antenna: $pin_name at [format %.2f $factor] times the ratio, $choice in front of $master"
-      insert_buffer -load_pins $pin -buffer_cell $choice -location [location [sta::sta_to_db_inst $cell]] \
-        -buffer_name $name -net_name $name
+      set load [sta::sta_to_db_inst $cell]
+      set term [sta::sta_to_db_pin $pin]
+      set net [$term getNet]
+      set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $choice] $name]
+      set buffered [odb::dbNet_create $::block $name]
+      $term disconnect
+      $term connect $buffered
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $buffered
+      $buffer setLocation {*}[$load getLocation]
+      $buffer setPlacementStatus PLACED
     }
   }
 }
@@ -399,13 +409,12 @@ proc route_changes {snapshot} {
 # fenced registers' input paths
 set chained [fence_inputs]
 
+mend_antennas $antenna_report $chained
+
 # The stricter deck (scripts/strict_antenna.py) marked these two gates on run 126's repaired top,
 # at ratios of 200.1 and 202.1, where check_antennas counts a driver's diffusion that only a higher
 # metal joins. Both cells come from the route that this stage starts from, so their names hold.
-# They are mended before the reported antennas, since a buffer inserted after those resizes stopped
-# the resizer with EST-0104 (run 127).
 mend_pins {fanout18442/A 1.0005 hold18829/A 1.0105} {}
-mend_antennas $antenna_report $chained
 join_fences $routed
 
 hold_nets
