@@ -340,7 +340,7 @@ proc mend_pins {ratios skip} {
       set term [sta::sta_to_db_pin $pin]
       set net [$term getNet]
       set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $choice] $name]
-      set buffered [odb::dbNet_create $::block $name]
+      set buffered [odb::dbNet_create $::block ${name}_net]
       $term disconnect
       $term connect $buffered
       [$buffer findITerm A] connect $net
