@@ -464,8 +464,10 @@ transfer while the logic behind it is in reset.
    * - ``hresetn``
      - 100 ns
      - Clears the AHB side of the bridge. The clk side drops the access in
-       progress through the copy on clk unless it has already started it.
-       The clk data path, the registers and BIST keep running.
+       progress through the copy on clk unless it has already started it, so
+       an access cut by ``hresetn`` may or may not have been performed, and
+       no other access is. The clk data path, the registers and BIST keep
+       running.
    * - ``trst_n``
      - 2 tck cycles (100 ns)
      - TAP to Test-Logic-Reset, instruction IDCODE, start request low. A
