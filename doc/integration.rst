@@ -98,14 +98,14 @@ drop figures hold only when the parent connects all twelve.
    N3   4,101.6   north
    ===  ========  ==============
 
-At the power virus the block draws 254.78 mW (run 126), 212.3 mA a rail, with
+At the power virus the block draws 254.78 mW (run 130), 212.3 mA a rail, with
 the SRAM accesses that the workload does not make added as Koyukuk-TEX
 Specification, section SRAM duty and power virus, derives. The current of
 each tap below is the current that leaves its source square in sign-off's
-solution (``scripts/tap_currents.py`` on run 126), which sums to the rail's
+solution (``scripts/tap_currents.py`` on run 130), which sums to the rail's
 current. The parent sizes its feed for 1.25 times these currents.
 
-.. table:: Tap currents at the power virus (run 126)
+.. table:: Tap currents at the power virus (run 130)
 
    ===  ===========  ===========
    Tap  VDD (mA)     VSS (mA)
@@ -133,7 +133,8 @@ section IR drop). The parent may add, at 1.25 times the power:
    VDD   24 mV - 1.25 x (10.11 mV + 0.90 mV) = 10.2 mV
    VSS   24 mV - 1.25 x (10.21 mV + 0.88 mV) = 10.1 mV
 
-Both figures are from run 126, the top's and the partition's sign-off. Both
+The figures are from the top's sign-off in run 130 and the partition's in run
+129. Both
 levels are within their shares. The two worst drops
 need not lie in one place, so their sum keeps the parent's figure on the safe
 side. The block's two limits make up the whole
@@ -158,16 +159,16 @@ column (Koyukuk-TEX Specification, section Clock tree).
    ===============================  ======  ==================
    Figure                           Corner  Value
    ===============================  ======  ==================
-   ``clk`` mean register arrival    slow    3.289 ns (run 126)
-   ``clk`` mean register arrival    fast    1.453 ns (run 126)
-   ``clk`` insertion delay, flat    slow    3.462 ns (run 126)
-   ``clk`` insertion delay, flat    fast    1.598 ns (run 126)
-   ``clk`` skew, flat               slow    0.697 ns (run 126)
-   ``clk`` skew, flat               fast    0.351 ns (run 126)
-   ``hclk`` mean register arrival   slow    0.529 ns (run 126)
-   ``hclk`` mean register arrival   fast    0.221 ns (run 126)
-   ``tck`` mean register arrival    slow    0.857 ns (run 126)
-   ``tck`` mean register arrival    fast    0.365 ns (run 126)
+   ``clk`` mean register arrival    slow    3.289 ns (run 130)
+   ``clk`` mean register arrival    fast    1.453 ns (run 130)
+   ``clk`` insertion delay, flat    slow    3.462 ns (run 130)
+   ``clk`` insertion delay, flat    fast    1.598 ns (run 130)
+   ``clk`` skew, flat               slow    0.697 ns (run 130)
+   ``clk`` skew, flat               fast    0.351 ns (run 130)
+   ``hclk`` mean register arrival   slow    0.529 ns (run 130)
+   ``hclk`` mean register arrival   fast    0.221 ns (run 130)
+   ``tck`` mean register arrival    slow    0.857 ns (run 130)
+   ``tck`` mean register arrival    fast    0.364 ns (run 130)
    ===============================  ======  ==================
 
 The mean register arrivals are those of the top's port registers, from its sign-off run.
@@ -178,7 +179,7 @@ The skew limit is the block's own, from its ``clk`` pin to its sinks, and
 the parent has no share in it. The block meets both, with 0.003 ns of margin
 on the skew at the slow corner. There the partitions' clock pins arrive 1.559
 to 1.638 ns after the ``clk`` pin, each partition's sinks spread over 0.577 ns
-after it, and the top's own registers spread over 0.540 ns (run 126).
+after it, and the top's own registers spread over 0.540 ns (run 130).
 
 Every port budget counts from the mean arrival of its clock at the block's
 registers, and the hand-off SDC carries that reference. The parent's
@@ -267,7 +268,7 @@ synchronizer pass its raw reset.
    7       ``hclk``  the top's ``hclk`` flip-flops                  98
    ======  ========  =============================================  ======================
 
-The lengths are those of the routed netlists signed off in run 126, which the
+The lengths are those of the routed netlists signed off in runs 129 and 130, which the
 scan shift simulation of that run shifted through every chain, 15,625
 flip-flops in 3,188 cycles at 40 ns (Koyukuk-TEX Verification, section Scan
 shift simulation).
@@ -365,13 +366,15 @@ that it reports.
                ``tex_stripe_*.lib``
    ==========  ===========================  ==================================================
 
-The views of release 1.3 were built by ``make signoff`` in one folder. The
-partition's flow and repair ran at commit ``97d6f1b`` (run 123) and the top's
-at commit ``01a2c0a`` (run 125), and both levels were signed off and handed
-off at ``01a2c0a`` (run 126), the top with the SPEF of its sign-off run. The
-folder's ``build/handoff/MANIFEST`` names run 126 and gives each file's
-SHA-256. The figures in these notes are release 1.3's, from run 126 on those
-databases.
+The views of release 1.3 were built by the steps of ``make signoff`` in one
+folder. The partition's flow and repair ran at commit ``97d6f1b`` (run 123)
+and its sign-off in run 129. The top's flow ran at commit ``01a2c0a`` (run
+125), and its repair stage ran again at commit ``d2e4663``, where the top was
+signed off, checked and handed off (run 130), with the SPEF of its sign-off
+run. The folder's ``build/handoff/MANIFEST`` reads ``commit d2e4663...,
+with uncommitted changes`` (the recorded figures) and ``run 130``, and gives
+each file's SHA-256. The figures in these notes are release 1.3's, from runs
+129 and 130 on those databases.
 
 Antenna values of the LEF abstract
 ----------------------------------
@@ -390,16 +393,16 @@ written without antenna values as before.
 
 A partition pin on a port's net adds nothing to the sums, since the
 partition's abstract gives no antenna areas, and the step's log names every
-cell pin without antenna areas that it meets. No port net of run 126 reaches
+cell pin without antenna areas that it meets. No port net of run 130 reaches
 a partition pin, and its log names none. Every input but ``clk``, ``hclk``
 and ``tck`` has an ``sg13g2_antennanp`` diode fixed beside its pin, so 487 of
 the 490 signal pins carry a diffusion area. The nine inputs that reach no
 other cell (``hburst``, ``hprot``, ``hmastlock`` and ``htrans[0]``) carry the
 diode's diffusion and no gate area. The LEF of release 1.1 was written before
 this step and has none. The values below are those of release 1.3's
-hand-off LEF (run 126).
+hand-off LEF (run 130).
 
-.. table:: Antenna values of some pins (run 126)
+.. table:: Antenna values of some pins (run 130)
 
    =================  ======  ========================  ========================  ================================
    Pin                Layer   Gate area (um\ :sup:`2`)  Diffusion (um\ :sup:`2`)  Cells on the net
@@ -424,7 +427,7 @@ wire from the pin to its cells counts in the same sum but is not given in
 the LEF (it has no ``ANTENNAPARTIALMETALAREA``) and has not been measured pin
 by pin, so the parent must leave room for it. The pin diodes stand on the
 free site nearest each pin. On ``hresetn`` the diode stands 30 um and the
-input buffer about 270 um from the pin (run 126's DEF).
+input buffer about 270 um from the pin (run 130's DEF).
 
 Not checked
 ===========
@@ -432,12 +435,13 @@ Not checked
 - Sign-off's antenna check runs the kit's deck, which counts a diode or a
   driver that only a higher metal joins. The block's own run of that deck
   with protection counted only from the etched layer down
-  (``scripts/strict_antenna.py``) marks no gate in the partition of release
-  1.3 and 4 gates in the top, at ratios of 200.1 and 202.1 against 200 (run
-  126), where release 1.1 had 4 in the partition and 20 in the top (run 97).
+  (``scripts/strict_antenna.py``) marks no gate at either level of release
+  1.3 (run 130), where release 1.1 had 4 in the partition and 20 in the top
+  (run 97).
 - The flat ``clk`` skew is met with 0.003 ns of margin at the slow corner.
 - The hand-off views in ``build/handoff`` come from whichever databases
-  ``make handoff`` last built; the tap currents and drops above are run 126's.
+  ``make handoff`` last built; the tap currents and drops above are those of
+  runs 129 and 130.
 - Sign-off judges static drop only. The current density in the taps, the
   ring and the straps is an estimate (Koyukuk-TEX Specification, section IR
   drop) and is not checked.

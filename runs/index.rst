@@ -1261,3 +1261,93 @@ corners. DRC is the router's count, or the kit's deck in a sign-off run.
      - clean
      -
      - 022_corner_capacitance
+   * - 123
+     - ``tex_stripe``
+     - flow and repair at ``97d6f1b`` from a clean clone, then sign-off of that database in a folder of its own: every check but mutants (25 of 30) and record passes
+     - +0.004
+     - 0
+     - +0.040
+     -
+     - clean
+     - 407,355
+     - 023_rtl_mends
+   * - 123
+     - ``tex_top``
+     - the same run's top: routed, repair stage stopped on the BIST report's stale exception (RSZ-0074)
+     - -4.982 (repair stage)
+     -
+     -
+     -
+     -
+     -
+     - 023_rtl_mends
+   * - 124
+     - bench
+     - frame time on the bench at ``5679744``: 1,024 x K + 487 cycles back to back at 8 lanes, 1,366 x K + 476 at 6
+     -
+     -
+     -
+     -
+     -
+     -
+     - 023_rtl_mends
+   * - 125
+     - ``tex_top``
+     - run 123's folder at ``01a2c0a``: top from placement to repair stage, partition not rebuilt
+     - +0.207
+     - 0
+     - +0.057
+     -
+     -
+     -
+     - 023_rtl_mends
+   * - 126
+     - both
+     - ``make signoff`` with ``--record`` in that folder: no flow stage, partition 29 and top 30 passed, every own check but the top's stricter antenna deck (2 gates at 200.1 and 202.1)
+     - +0.004, +0.207
+     - 0
+     - +0.040, +0.057
+     -
+     - clean
+     - 407,355; 503,683
+     - 023_rtl_mends
+   * - 127
+     - ``tex_top``
+     - repair stage at ``d24ed74`` with the two gates named: stopped with EST-0104 at ``insert_buffer``
+     -
+     -
+     -
+     -
+     -
+     -
+     - 023_rtl_mends
+   * - 128
+     - ``tex_top``
+     - the same with the two gates mended first (``5b61c9a``): stopped with EST-0104 again
+     -
+     -
+     -
+     -
+     -
+     -
+     - 023_rtl_mends
+   * - 129
+     - both
+     - repair stage at ``babca67`` (buffer made in odb), then ``make signoff``: partition 29 passed; top failed every netlist check on a wire and instance of one name
+     - +0.004
+     - 0
+     - +0.040
+     -
+     - clean
+     -
+     - 023_rtl_mends
+   * - 130
+     - ``tex_top``
+     - repair stage at ``d2e4663``, then ``make signoff-top checks handoff`` with ``--record``: ``SIGNOFF PASS``, 30 checks; every own check passes, flat clk skew 0.697 ns, stricter deck 0 gates at both levels
+     - +0.216
+     - 0
+     - +0.057
+     -
+     - clean
+     - 503,696
+     - 023_rtl_mends
