@@ -18,7 +18,7 @@ partition is `runs/tex_stripe_routed_run123.png`.
 
 ## Status
 
-Release 1.3 (the commit that records runs 129 and 130) signs off both levels. It mends four defects of release 1.2's
+Release 1.3 (commit `2ca8f0e`) signs off both levels. It mends four defects of release 1.2's
 RTL: well 127's map word during a pass, reads cut by `rst_n`, resets against data that the other
 clock or an SRAM samples, and the MBIST_STATUS report (runs/023). Its flow, sources and
 constraints are those of `d2e4663`. In one folder, in an empty environment apart from the tool
@@ -124,7 +124,7 @@ report), and commit `97d6f1b` mends the four defects that release 1.3 names (run
 
 ## Release
 
-Release 1.3 is the commit that records runs 129 and 130. Its flow, sources and constraints are those of `d2e4663`; the
+Release 1.3 is commit `2ca8f0e`. Its flow, sources and constraints are those of `d2e4663`; the
 commits after it add the recorded figures, the run records and these notes. In one folder the
 partition was built at `97d6f1b` (run 123) and signed off in run 129, and the top was built at
 `01a2c0a` (run 125) and repaired, signed off, checked and handed off at `d2e4663` (run 130), whose
