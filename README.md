@@ -127,10 +127,11 @@ report), and commit `97d6f1b` mends the four defects that release 1.3 names (run
 Release 1.3 is commit `2ca8f0e`. Its flow, sources and constraints are those of `d2e4663`; the
 commits after it add the recorded figures, the run records and these notes. In one folder the
 partition was built at `97d6f1b` (run 123) and signed off in run 129, and the top was built at
-`01a2c0a` (run 125) and repaired, signed off, checked and handed off at `d2e4663` (run 130), whose
-`MANIFEST` names `d2e4663`, with the recorded figures not yet committed, and run 130 (runs/023). The figures that the sign-off runs recorded
-in `runs/signoff.csv` were committed after them. `signoff run --release` was not run on release
-1.3; its partition would fail the mutant bar there (Open items).
+`01a2c0a` (run 125) and repaired, signed off, checked and handed off at `d2e4663` (run 130).
+The views' `MANIFEST` names `d2e4663`, with the recorded figures not yet committed, and run 130
+(runs/023). The figures that the sign-off runs recorded in `runs/signoff.csv` were committed
+after them. `signoff run --release` was not run on release 1.3; its partition would fail the
+mutant bar there (Open items).
 
 Release 1.2 is commit `3cbe127`. `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
 `d81b71e`, whose flow, sources and constraints it shares, signs off both levels, passes every
