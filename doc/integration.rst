@@ -111,7 +111,7 @@ current. The parent sizes its feed for 1.25 times these currents.
    Tap  VDD (mA)     VSS (mA)
    ===  ===========  ===========
    S1   34.06        34.02
-   S2   32.32        28.68
+   S2   32.32        28.69
    S3   29.52        30.28
    N1   37.11        38.46
    N2   38.72        38.32
