@@ -158,11 +158,16 @@ signoff:
 # own checks on the routed layouts: scan shift through every chain, four-state reset, the edge
 # bank unit test, timing and the clock tree flat across the hierarchy from both sign-off runs'
 # netlists and parasitics, the top's floorplan targets on its placed database, and the stricter
-# antenna deck on both levels' GDS, which runs beside the rest (about 5 and 20 minutes)
+# antenna deck on both levels' GDS, which runs beside the rest (about 5 and 20 minutes), and the
+# kit's wide-line spacing rules on both, which its deck as sign-off runs it never flags
 CHECKS = build/checks
 checks:
 	mkdir -p $(CHECKS)
 	status=0; \
+	python3 scripts/wide_spacing.py $(STRIPE_ECO_RESULTS)/6_final.gds tex_stripe \
+	  --report $(CHECKS)/wide_spacing_stripe.lyrdb >$(CHECKS)/wide_spacing_stripe.log 2>&1 & stripe_spacing=$$!; \
+	python3 scripts/wide_spacing.py $(TOP_ECO_RESULTS)/6_final.gds tex_top \
+	  --report $(CHECKS)/wide_spacing_top.lyrdb >$(CHECKS)/wide_spacing_top.log 2>&1 & top_spacing=$$!; \
 	python3 scripts/strict_antenna.py $(STRIPE_ECO_RESULTS)/6_final.gds tex_stripe \
 	  --report $(CHECKS)/strict_antenna_stripe.lyrdb >$(CHECKS)/strict_antenna_stripe.log 2>&1 & stripe_antenna=$$!; \
 	python3 scripts/strict_antenna.py $(TOP_ECO_RESULTS)/6_final.gds tex_top \
@@ -177,6 +182,10 @@ checks:
 	cat $(CHECKS)/strict_antenna_stripe.log; \
 	wait $$top_antenna || status=1; \
 	cat $(CHECKS)/strict_antenna_top.log; \
+	wait $$stripe_spacing || status=1; \
+	cat $(CHECKS)/wide_spacing_stripe.log; \
+	wait $$top_spacing || status=1; \
+	cat $(CHECKS)/wide_spacing_top.log; \
 	exit $$status
 
 # landing checks, as .ci/run calls them

@@ -33,6 +33,9 @@ step edge_bank tests/edge_bank.sh -o build/ci/edge_bank &
 # the current density figures on hand-worked cases
 step current_density tests/current_density.sh &
 
+# the wide-line spacing check on drawn cases
+step wide_spacing tests/wide_spacing.sh &
+
 # partition flow through placement, floorplan targets and early sign-off, then the top's
 # synthesis, which reads the partition's views, and its early sign-off
 (

@@ -288,6 +288,8 @@ The test command is `make ci` (what `.ci/run` calls). It runs, partly side by si
   control output after reset;
 - `tests/edge_bank.sh`, a unit test of the edge bank's arbitration between lanes and links;
 - `tests/current_density.sh`, which checks `scripts/current_density.py` on hand-worked cases;
+- `tests/wide_spacing.sh`, which checks `scripts/wide_spacing.py` on drawn line pairs, each under
+  or at its rule's space;
 - the partition flow through placement (`make place-stripe`), which stops on an unmatched
   constraint, an unconstrained endpoint, an illegal macro or an unconnected supply;
 - `scripts/check_floorplan.tcl` on the placed partition (utilization, keep-outs, pin sides, macro
