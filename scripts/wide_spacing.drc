@@ -15,6 +15,7 @@ metals.each_with_index do |metal, index|
   checks += [["M#{index + 2}.e", metal, "Mn_e"], ["M#{index + 2}.f", metal, "Mn_f"]]
 end
 checks << ["TM2.bR", topmetal2, "TM2_bR"]
+puts "wide_spacing: #{metal1.count} Metal1 polygons"
 
 only = $only.to_s.split(",")
 checks.each do |name, layer, key|

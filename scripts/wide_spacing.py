@@ -61,6 +61,9 @@ def main():
         result = subprocess.run(command, capture_output=True, text=True)
         if result.returncode != 0:
             fail(f"klayout ended with status {result.returncode}: {(result.stdout + result.stderr)[-2000:]}")
+        metal1 = re.search(r"wide_spacing: (\d+) Metal1 polygons", result.stdout)
+        if not metal1 or int(metal1.group(1)) == 0:
+            fail(f"no Metal1 in {args.topcell} of {args.gds}")
         checked = dict(re.findall(r"wide_spacing: (\S+) checked, (\d+) edge pairs", result.stdout))
         for rule in rules:
             if rule not in checked:

@@ -50,6 +50,7 @@ fi
 # inputs that must be refused, each with the reason the script must give
 for pair in \
   "$folder/none.gds wide_spacing:no GDS" \
+  "$folder/bare.gds wide_spacing:no Metal1" \
   "$folder/close.gds wide_spacing --rules M6.e:unknown rule M6.e"; do
   arguments=${pair%%:*}
   reason=${pair#*:}

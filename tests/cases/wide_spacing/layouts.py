@@ -26,6 +26,16 @@ def write(path, close):
     layout.write(path)
 
 
+def write_bare(path):
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("wide_spacing")
+    top.shapes(layout.layer(*TOPMETAL2)).insert(db.DBox(0, 0, 100, 12))
+    layout.write(path)
+
+
 folder = sys.argv[1]
 write(f"{folder}/close.gds", True)
 write(f"{folder}/apart.gds", False)
+# no Metal1, as a layout read from the wrong cell would be
+write_bare(f"{folder}/bare.gds")
