@@ -74,15 +74,15 @@ Supply
 ======
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. Its grid is a
-TopMetal1 and TopMetal2 core ring of 11 um wires 5 um apart, ``VDD`` outer
+TopMetal1 and TopMetal2 core ring of 10.5 um wires 5 um apart, ``VDD`` outer
 and ``VSS`` inner, TopMetal1 straps at a 36 um pitch in the strips and west
 column, one 16.42 um ``VDD`` and one ``VSS`` TopMetal1 strap in each channel
 and a ``VSS`` strap east of the last partition, and TopMetal2 straps 16 um wide at a 50 um pitch for each
 rail across the whole core, which reach the partitions' TopMetal1 pins through
 TopVia2. Each rail is fed at six TopMetal2 taps on the ring, at 1/6, 1/2 and
 5/6 of the die width on the south (S1 to S3) and north (N1 to N3) sides. A
-tap lies on the middle of its rail's ring wire: ``VDD`` at y = 6.74 (south)
-and 1,633.78 um (north), ``VSS`` at y = 22.74 and 1,617.78 um. The block's
+tap lies on the middle of its rail's ring wire: ``VDD`` at y = 6.49 (south)
+and 1,634.03 um (north), ``VSS`` at y = 21.99 and 1,618.53 um. The block's
 drop figures hold only when the parent connects all twelve. The ring's outer
 wires lie 1.24 um inside the die edge, and the kit asks 5 um of space beside a
 TopMetal2 line over 5 um wide along a run of more than 50 um (TM2.bR), so

@@ -135,12 +135,12 @@ to_ns = "power_to_ns"
 # power virus does (specification, section SRAM duty and power virus).
 macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 4.11
 # Six TopMetal2 taps a rail on the core ring: x at 1/6, 1/2 and 5/6 of the die width, y on the
-# middle of the rail's ring wire, 6.74 um (VDD, outer) and 22.74 um (VSS, inner) inside the south
+# middle of the rail's ring wire, 6.49 um (VDD, outer) and 21.99 um (VSS, inner) inside the south
 # and north die edges. The die is 4921.92 x 1640.52 um; the taps move with the outline.
-sources.VDD = [["TopMetal2", 820.32, 6.74], ["TopMetal2", 2460.96, 6.74], ["TopMetal2", 4101.6, 6.74],
-               ["TopMetal2", 820.32, 1633.78], ["TopMetal2", 2460.96, 1633.78], ["TopMetal2", 4101.6, 1633.78]]
-sources.VSS = [["TopMetal2", 820.32, 22.74], ["TopMetal2", 2460.96, 22.74], ["TopMetal2", 4101.6, 22.74],
-               ["TopMetal2", 820.32, 1617.78], ["TopMetal2", 2460.96, 1617.78], ["TopMetal2", 4101.6, 1617.78]]
+sources.VDD = [["TopMetal2", 820.32, 6.49], ["TopMetal2", 2460.96, 6.49], ["TopMetal2", 4101.6, 6.49],
+               ["TopMetal2", 820.32, 1634.03], ["TopMetal2", 2460.96, 1634.03], ["TopMetal2", 4101.6, 1634.03]]
+sources.VSS = [["TopMetal2", 820.32, 21.99], ["TopMetal2", 2460.96, 21.99], ["TopMetal2", 4101.6, 21.99],
+               ["TopMetal2", 820.32, 1618.53], ["TopMetal2", 2460.96, 1618.53], ["TopMetal2", 4101.6, 1618.53]]
 
 # code that no input reaches
 [[coverage.exclude]]

@@ -100,8 +100,8 @@ foreach net [list $vdd $vss] {
   }
 }
 
-# one TopVia2 array for each crossing width
-set prototype [$block findVia via6_7_12000_16000_8_6_1960_1960]
+# one TopVia2 array for each crossing width, after a core strap's crossing of a TopMetal2 strap
+set prototype [$block findVia via6_7_2500_16000_8_1_1960_1960]
 if {$prototype eq "NULL"} {
   error "channel straps: pdngen made no TopVia2 array to copy"
 }

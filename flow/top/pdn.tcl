@@ -16,9 +16,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # column, the channels and the east edge, so they are as wide as the kit's 70% density limit
 # for TopMetal2 allows with the ring: 16 um of each 25 um.
 # The ring's wires stand 5 um apart, since the kit asks that much beside a TopMetal2 line wider
-# than 5 um along a run of over 50 um (TM2.bR). At 11 um they leave 1.24 um to the die edge.
+# than 5 um along a run of over 50 um (TM2.bR). At 10.5 um they leave 1.24 um to the die edge.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 11.0 -spacings 5.0 -core_offsets 2.0
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.5 -spacings 5.0 -core_offsets 3.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.5 -spacing 3.5 -pitch 36.0 -offset 2.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 16.0 -spacing 9.0 -pitch 50.0 -offset 10.0 -extend_to_core_ring
