@@ -453,6 +453,67 @@ the midline, on a trace FIFO memory turned R0 and on ``u_stripe_3`` turned
 MY, and a copy with one signal wire on Metal3 passed. The check takes about
 1 s.
 
+Wide-line spacing check
+=======================
+
+The kit asks more space beside a wide line than beside a narrow one. Its
+DRC deck measures each metal against the wide part of the same metal with
+shielding on, so the line's own shape hides its neighbour and these rules
+never fire. Sign-off's DRC therefore does not show them.
+``scripts/wide_spacing.drc`` measures the same rules with the kit's values
+from its rule table, without shielding, and ``scripts/wide_spacing.py``
+runs it on a level's GDS, lists each place it finds and fails on any place,
+on a missing GDS or rule table, on a layout with no Metal1, on a rule that
+KLayout did not report and on a marker that it cannot read. ``make checks``
+runs it on both levels' GDS.
+
+.. code-block:: sh
+
+   python3 scripts/wide_spacing.py GDS TOPCELL [--rules M1.e,TM2.bR] [--report FILE.lyrdb]
+
+.. list-table:: Wide-line spacing rules
+   :header-rows: 1
+
+   * - Rule
+     - Layers
+     - Line wider than
+     - Parallel run over
+     - Space at least
+   * - M1.e
+     - Metal1
+     - 0.3 um
+     - 1.0 um
+     - 0.22 um
+   * - M1.f
+     - Metal1
+     - 10.0 um
+     - 10.0 um
+     - 0.6 um
+   * - Mn.e
+     - Metal2 to Metal5
+     - 0.39 um
+     - 1.0 um
+     - 0.24 um
+   * - Mn.f
+     - Metal2 to Metal5
+     - 10.0 um
+     - 10.0 um
+     - 0.6 um
+   * - TM2.bR
+     - TopMetal2
+     - 5.0 um
+     - 50.0 um
+     - 5.0 um
+
+``tests/wide_spacing.sh``, part of the landing checks, draws a pair of
+lines over each family's width and run on Metal1, Metal3, Metal5 and
+TopMetal2 (``tests/cases/wide_spacing``). Under each rule's space it expects
+one place for each pair and nothing else, and at the space none. It also
+expects a missing GDS, a layout with no Metal1 and an unknown rule to be
+refused. The kit's deck, run on the close pairs with its Metal1, Metal2 to
+Metal5 and TopMetal2 tables, reported no marker. A copy of the check with
+shielding on found no place either, and the test failed on it.
+
 Static drop map
 ===============
 
