@@ -62,4 +62,4 @@ for name in top_function stripe_function stripe_early top_early; do
   grep -h '^SIGNOFF' "$log/$name.log" 2>/dev/null
 done
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 11 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 12 ]
