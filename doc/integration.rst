@@ -101,24 +101,24 @@ the parent's TopMetal2 beside the block must keep that distance from them.
    N3   4,101.6   north
    ===  ========  ==============
 
-At the power virus the block draws 254.78 mW (run 130), 212.3 mA a rail, with
+At the power virus the block draws 254.78 mW (run 134), 212.3 mA a rail, with
 the SRAM accesses that the workload does not make added as Koyukuk-TEX
 Specification, section SRAM duty and power virus, derives. The current of
 each tap below is the current that leaves its source square in sign-off's
-solution (``scripts/tap_currents.py`` on run 130), which sums to the rail's
+solution (``scripts/tap_currents.py`` on run 134), which sums to the rail's
 current. The parent sizes its feed for 1.25 times these currents.
 
-.. table:: Tap currents at the power virus (run 130)
+.. table:: Tap currents at the power virus (run 134)
 
    ===  ===========  ===========
    Tap  VDD (mA)     VSS (mA)
    ===  ===========  ===========
-   S1   34.06        34.02
-   S2   32.32        28.69
-   S3   29.52        30.28
-   N1   37.11        38.46
-   N2   38.72        38.32
-   N3   40.60        42.57
+   S1   34.09        34.02
+   S2   32.51        28.92
+   S3   29.97        30.48
+   N1   37.03        38.35
+   N2   38.62        38.25
+   N3   40.10        42.30
    ===  ===========  ===========
 
 Drop left to the parent
@@ -133,11 +133,10 @@ section IR drop). The parent may add, at 1.25 times the power:
 
 .. code-block:: text
 
-   VDD   24 mV - 1.25 x (10.11 mV + 0.90 mV) = 10.2 mV
-   VSS   24 mV - 1.25 x (10.21 mV + 0.88 mV) = 10.1 mV
+   VDD   24 mV - 1.25 x (10.75 mV + 0.90 mV) = 9.4 mV
+   VSS   24 mV - 1.25 x (10.63 mV + 0.88 mV) = 9.6 mV
 
-The figures are from the top's sign-off in run 130 and the partition's in run
-129. Both
+The figures are from the sign-off of both levels in run 134. Both
 levels are within their shares. The two worst drops
 need not lie in one place, so their sum keeps the parent's figure on the safe
 side. The block's two limits make up the whole
@@ -162,16 +161,16 @@ column (Koyukuk-TEX Specification, section Clock tree).
    ===============================  ======  ==================
    Figure                           Corner  Value
    ===============================  ======  ==================
-   ``clk`` mean register arrival    slow    3.289 ns (run 130)
-   ``clk`` mean register arrival    fast    1.453 ns (run 130)
-   ``clk`` insertion delay, flat    slow    3.462 ns (run 130)
-   ``clk`` insertion delay, flat    fast    1.598 ns (run 130)
-   ``clk`` skew, flat               slow    0.697 ns (run 130)
-   ``clk`` skew, flat               fast    0.351 ns (run 130)
-   ``hclk`` mean register arrival   slow    0.529 ns (run 130)
-   ``hclk`` mean register arrival   fast    0.221 ns (run 130)
-   ``tck`` mean register arrival    slow    0.857 ns (run 130)
-   ``tck`` mean register arrival    fast    0.364 ns (run 130)
+   ``clk`` mean register arrival    slow    3.289 ns (run 134)
+   ``clk`` mean register arrival    fast    1.453 ns (run 134)
+   ``clk`` insertion delay, flat    slow    3.462 ns (run 134)
+   ``clk`` insertion delay, flat    fast    1.598 ns (run 134)
+   ``clk`` skew, flat               slow    0.697 ns (run 134)
+   ``clk`` skew, flat               fast    0.351 ns (run 134)
+   ``hclk`` mean register arrival   slow    0.529 ns (run 134)
+   ``hclk`` mean register arrival   fast    0.221 ns (run 134)
+   ``tck`` mean register arrival    slow    0.857 ns (run 134)
+   ``tck`` mean register arrival    fast    0.364 ns (run 134)
    ===============================  ======  ==================
 
 The mean register arrivals are those of the top's port registers, from its sign-off run.
@@ -182,7 +181,7 @@ The skew limit is the block's own, from its ``clk`` pin to its sinks, and
 the parent has no share in it. The block meets both, with 0.003 ns of margin
 on the skew at the slow corner. There the partitions' clock pins arrive 1.559
 to 1.638 ns after the ``clk`` pin, each partition's sinks spread over 0.577 ns
-after it, and the top's own registers spread over 0.540 ns (run 130).
+after it, and the top's own registers spread over 0.540 ns (run 134).
 
 Every port budget counts from the mean arrival of its clock at the block's
 registers, and the hand-off SDC carries that reference. The parent's
@@ -271,7 +270,7 @@ synchronizer pass its raw reset.
    7       ``hclk``  the top's ``hclk`` flip-flops                  98
    ======  ========  =============================================  ======================
 
-The lengths are those of the routed netlists signed off in runs 129 and 130, which the
+The lengths are those of the routed netlists signed off in run 134, which the
 scan shift simulation of that run shifted through every chain, 15,625
 flip-flops in 3,188 cycles at 40 ns (Koyukuk-TEX Verification, section Scan
 shift simulation).
@@ -369,15 +368,15 @@ that it reports.
                ``tex_stripe_*.lib``
    ==========  ===========================  ==================================================
 
-The views of release 1.3 were built by the steps of ``make signoff`` in one
-folder. The partition's flow and repair ran at commit ``97d6f1b`` (run 123)
-and its sign-off in run 129. The top's flow ran at commit ``01a2c0a`` (run
-125), and its repair stage ran again at commit ``d2e4663``, where the top was
-signed off, checked and handed off (run 130), with the SPEF of its sign-off
-run. The folder's ``build/handoff/MANIFEST`` reads ``commit d2e4663...,
-with uncommitted changes`` (the recorded figures) and ``run 130``, and gives
-each file's SHA-256. The figures in these notes are release 1.3's, from runs
-129 and 130 on those databases.
+The views of release 1.4 were built by the steps of ``make signoff`` in one
+folder. The partition's flow and repair ran at commit ``2513e84`` (run 131)
+and the top's at commit ``60cd51a`` (run 133). ``make signoff`` at commit
+``536b16c`` then signed off both levels, ran the own checks and handed off
+the views (run 134), with the SPEF of the top's sign-off run. The folder's
+``build/handoff/MANIFEST`` reads ``commit 536b16c..., with uncommitted
+changes`` (the recorded figures and these notes) and ``run 134``, and gives
+each file's SHA-256. The figures in these notes are release 1.4's, from run
+134 on those databases, where no other run is named.
 
 Antenna values of the LEF abstract
 ----------------------------------
@@ -396,16 +395,16 @@ written without antenna values as before.
 
 A partition pin on a port's net adds nothing to the sums, since the
 partition's abstract gives no antenna areas, and the step's log names every
-cell pin without antenna areas that it meets. No port net of run 130 reaches
+cell pin without antenna areas that it meets. No port net of run 134 reaches
 a partition pin, and its log names none. Every input but ``clk``, ``hclk``
 and ``tck`` has an ``sg13g2_antennanp`` diode fixed beside its pin, so 487 of
 the 490 signal pins carry a diffusion area. The nine inputs that reach no
 other cell (``hburst``, ``hprot``, ``hmastlock`` and ``htrans[0]``) carry the
 diode's diffusion and no gate area. The LEF of release 1.1 was written before
-this step and has none. The values below are those of release 1.3's
-hand-off LEF (run 130).
+this step and has none. The values below are those of release 1.4's
+hand-off LEF (run 134).
 
-.. table:: Antenna values of some pins (run 130)
+.. table:: Antenna values of some pins (run 134)
 
    =================  ======  ========================  ========================  ================================
    Pin                Layer   Gate area (um\ :sup:`2`)  Diffusion (um\ :sup:`2`)  Cells on the net
@@ -439,12 +438,17 @@ Not checked
   driver that only a higher metal joins. The block's own run of that deck
   with protection counted only from the etched layer down
   (``scripts/strict_antenna.py``) marks no gate at either level of release
-  1.3 (run 130), where release 1.1 had 4 in the partition and 20 in the top
+  1.4 (run 134), where release 1.1 had 4 in the partition and 20 in the top
   (run 97).
+- Sign-off's DRC runs the kit's deck, whose wide-line spacing rules (M1.e,
+  M1.f, Mn.e, Mn.f and TM2.bR) never fire, since it measures each metal
+  against its own wide part with shielding on. The block's own check
+  (``scripts/wide_spacing.py``) finds no place at either level of release
+  1.4 (run 134).
 - The flat ``clk`` skew is met with 0.003 ns of margin at the slow corner.
 - The hand-off views in ``build/handoff`` come from whichever databases
   ``make handoff`` last built; the tap currents and drops above are those of
-  runs 129 and 130.
+  run 134.
 - Sign-off judges static drop only. The current density in the taps, the
   ring and the straps is an estimate (Koyukuk-TEX Specification, section IR
   drop) and is not checked.

@@ -983,21 +983,20 @@ values as ``DCCURRENTDENSITY AVERAGE``, with the cut layers' limits per via
 given as bare numbers and without the specification's limits for narrow
 wires. Sign-off does not check current density.
 
-The figures come from sign-off's static solution of the top in run 95, at the
-windowed power virus of 255.24 mW (212.7 mA a rail), with every current
+The figures come from sign-off's static solution of the top in run 134, at
+the windowed power virus of 254.78 mW (212.3 mA a rail), with every current
 multiplied by 1.25. ``scripts/current_density.py`` takes each resistor of that
 solution, finds the wire of the routed top that holds it and divides its
 current by the wire's width. For a via array it adds up the currents of the
 array's resistors and divides the sum by its cut count. This gives the mean
 current of a cut, because the solver joins an array's cuts to nearby nodes and
-not one by one. The tap currents are those of run 93
-(``scripts/tap_currents.py``, which gives the same currents on run 95), and
-each was divided by hand by the 12 um of the ring wire that the tap lies on. A
-tap is a square on that wire and has no via of its own. The power rests on the
-typical Liberty files and on the SRAM power of section SRAM duty and power
-virus, so every figure is an estimate.
+not one by one. The tap currents come from ``scripts/tap_currents.py`` on the
+same run, and each was divided by hand by the 10.5 um of the ring wire that
+the tap lies on. A tap is a square on that wire and has no via of its own. The
+power rests on the typical Liberty files and on the SRAM power of section SRAM
+duty and power virus, so every figure is an estimate.
 
-.. list-table:: Current density at 1.25 times the power virus (run 95, taps run 93, estimates)
+.. list-table:: Current density at 1.25 times the power virus (run 134, estimates)
    :header-rows: 1
 
    * - Conductor, worst place
@@ -1007,92 +1006,92 @@ virus, so every figure is an estimate.
      - Limit at 105 C
      - Of the limit
    * - supply tap, ``VSS`` N3
-     - TopMetal2, 12 um
-     - 53.29 mA
-     - 4.44 mA/um
+     - TopMetal2, 10.5 um
+     - 52.88 mA
+     - 5.04 mA/um
      - 16 mA/um
-     - 27.8%
+     - 31.5%
    * - core ring, north and south sides, ``VDD`` beside N3
-     - TopMetal2, 12 um
-     - 26.78 mA
-     - 2.23 mA/um
+     - TopMetal2, 10.5 um
+     - 25.98 mA
+     - 2.47 mA/um
      - 16 mA/um
-     - 13.9%
+     - 15.5%
    * - core ring, west and east sides, ``VDD`` east
-     - TopMetal1, 12 um
-     - 13.75 mA
-     - 1.15 mA/um
+     - TopMetal1, 10.5 um
+     - 13.66 mA
+     - 1.30 mA/um
      - 15 mA/um
-     - 7.6%
+     - 8.7%
    * - straps across the core
      - TopMetal2, 16 um
-     - 13.23 mA
-     - 0.83 mA/um
+     - 13.09 mA
+     - 0.82 mA/um
      - 16 mA/um
-     - 5.2%
+     - 5.1%
    * - straps in the strips and west column, ``VSS`` under N3
      - TopMetal1, 2.5 um
-     - 5.54 mA
-     - 2.21 mA/um
+     - 5.62 mA
+     - 2.25 mA/um
      - 15 mA/um
-     - 14.8%
+     - 15.0%
    * - channel straps, ``VSS``
      - TopMetal1, 16.42 um
-     - 27.26 mA
-     - 1.66 mA/um
+     - 27.38 mA
+     - 1.67 mA/um
      - 15 mA/um
      - 11.1%
    * - east margin strap, ``VSS``
      - TopMetal1, 19.32 um
-     - 24.46 mA
+     - 24.54 mA
      - 1.27 mA/um
      - 15 mA/um
-     - 8.4%
+     - 8.5%
    * - straps over the trace FIFO memories
      - Metal5, 3 um
-     - 0.41 mA
-     - 0.14 mA/um
+     - 0.44 mA
+     - 0.15 mA/um
      - 2 mA/um
-     - 6.8%
-   * - cell rails, ``VDD`` in the north strip
+     - 7.3%
+   * - cell rails, ``VSS`` in the north strip
      - Metal1, 0.44 um
-     - 0.184 mA
-     - 0.42 mA/um
+     - 0.205 mA
+     - 0.47 mA/um
      - 1 mA/um
-     - 41.9%
-   * - strap to strap or ring, ``VSS`` under N3
-     - TopVia2, 6 cuts
-     - 5.57 mA
-     - 0.93 mA a cut
+     - 46.6%
+   * - strap to ring, ``VSS`` under N3
+     - TopVia2, 5 cuts
+     - 5.65 mA
+     - 1.13 mA a cut
      - 10 mA a via
-     - 9.3%
+     - 11.3%
    * - strap to trace FIFO strap
      - TopVia1, 6 cuts
-     - 0.72 mA
-     - 0.12 mA a cut
+     - 0.77 mA
+     - 0.13 mA a cut
      - 1.4 mA a via
-     - 8.6%
+     - 9.2%
    * - strap to cell rail, ``VSS``
      - Via1 to Via4, 6 cuts each
-     - 0.092 mA
-     - 0.015 mA a cut
+     - 0.106 mA
+     - 0.018 mA a cut
      - 0.4 mA a via
-     - 3.8%
+     - 4.4%
 
-The worst figure is a Metal1 rail at 41.9% of its limit, so every wire and via
-of the top stays within a limit derated to 125 C by a factor of up to 2.38. Of
-the taps, ring and straps the worst is the tap at 27.8%, and the parent's feed
-to a tap needs at least 3.33 um of TopMetal2 to carry its 53.29 mA within the
+The worst figure is a Metal1 rail at 46.6% of its limit, so every wire and via
+of the top stays within a limit derated to 125 C by a factor of up to 2.15. Of
+the taps, ring and straps the worst is the tap at 31.5%, and the parent's feed
+to a tap needs at least 3.31 um of TopMetal2 to carry its 52.88 mA within the
 limit. The supply pins of the cells, memories and partitions, which the
-solver also models, stay below the rails. The worst is a cell pin at 35.3% of
+solver also models, stay below the rails. The worst is a cell pin at 36.7% of
 the 0.36 mA that the specification allows a Metal1 wire narrower than
 0.36 um.
 
 A via's figure is its array's mean, and the cuts need not share the current
 evenly. On Via1 to Via4 and TopVia1 even the largest array's whole current is
-below the limit of one cut (0.384 mA in a 54-cut Via4 array under a trace FIFO
+below the limit of one cut (0.387 mA in a 54-cut Via4 array under a trace FIFO
 memory's supply pin), so no share can exceed it. The largest TopVia2 array,
-64 cuts where a channel strap crosses a TopMetal2 strap, carries 16.05 mA,
+64 cuts where a channel strap crosses a TopMetal2 strap, carries 16.39 mA,
 which would reach the limit only if fewer than two of its cuts carried it.
 
 The partition's own sign-off solution in run 95, by the same script, gives at

@@ -514,6 +514,11 @@ refused. The kit's deck, run on the close pairs with its Metal1, Metal2 to
 Metal5 and TopMetal2 tables, reported no marker. A copy of the check with
 shielding on found no place either, and the test failed on it.
 
+On a copy of run 133's top GDS with the TopMetal2 ring drawn as in release
+1.3, 12 um wires 2 um apart, the check found the two places of that ring,
+at (2460.96, 14.24) and (2460.96, 1626.28). On run 134's GDS it found no
+place in ``tex_top`` or ``tex_stripe``.
+
 Static drop map
 ===============
 

@@ -1351,3 +1351,43 @@ corners. DRC is the router's count, or the kit's deck in a sign-off run.
      - clean
      - 503,696
      - 023_rtl_mends
+   * - 131
+     - ``tex_stripe``
+     - synthesis to repair stage at ``2513e84``, release 1.3's partition sources and flow; a sign-off outside the record gave run 129's figures
+     - +0.004
+     - 0
+     - +0.040
+     -
+     - clean
+     - 407,355
+     - 024_ring_spacing
+   * - 132
+     - ``tex_top``
+     - ring of 11 um wires 5 um apart, 2 um off the core (``656f675``): stopped in the grid step, the channel straps' TopVia2 array not found
+     -
+     -
+     -
+     -
+     -
+     -
+     - 024_ring_spacing
+   * - 133
+     - ``tex_top``
+     - ring of 10.5 um wires 5 um apart, 3 um off the core (``60cd51a``): synthesis to repair stage
+     - +0.219
+     - 0
+     - +0.057
+     - 2
+     - 0
+     - 503,696
+     - 024_ring_spacing
+   * - 134
+     - both
+     - ``make signoff`` with ``--record`` at ``536b16c``: ``SIGNOFF PASS``, 29 and 30 checks; every own check passes, wide-line spacing 0 places at both levels
+     - +0.216
+     - 0
+     - +0.057
+     -
+     - clean
+     - 503,696
+     - 024_ring_spacing

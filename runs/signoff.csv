@@ -26,7 +26,7 @@ tex_top,die_area_um2,8.07451e+06
 tex_top,die_aspect,3.00022
 tex_top,excepted_endpoints,8278
 tex_top,exceptions,25
-tex_top,hold_slack_ns,0.057021
+tex_top,hold_slack_ns,0.057022
 tex_top,max_delays_ns,7
 tex_top,period_ns,7.407
 tex_top,power_mw,254.785

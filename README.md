@@ -8,9 +8,9 @@ copies of the stripe partition `tex_stripe` (128 wells wide each) and 18 SRAMs i
 specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, and the review
 of the plan is `doc/design_review.rst`.
 
-![Routed top level](runs/tex_top_routed_run130.png)
+![Routed top level](runs/tex_top_routed_run133.png)
 
-The picture shows the routed and repaired top level of release 1.3 (run 130, runs/023): the
+The picture shows the routed and repaired top level of release 1.4 (run 133, runs/024): the
 west column with the AHB bridge, JTAG and configuration logic, the four partitions with their
 38.88 um channels and the wide TopMetal1 straps in them, the north strip, and the south strip
 with the two trace FIFO memories and the pass-through's pins in the gap between them. The routed
@@ -18,53 +18,46 @@ partition is `runs/tex_stripe_routed_run123.png`.
 
 ## Status
 
-Release 1.3 (commit `2ca8f0e`) signs off both levels. It mends four defects of release 1.2's
-RTL: well 127's map word during a pass, reads cut by `rst_n`, resets against data that the other
-clock or an SRAM samples, and the MBIST_STATUS report (runs/023). Its flow, sources and
-constraints are those of `d2e4663`. In one folder, in an empty environment apart from the tool
-paths, the partition was built and repaired at `97d6f1b` (run 123), the top was built at
-`01a2c0a` (run 125) and repaired again at `d2e4663` (run 130). `make signoff
-SIGNOFF_ARGS=--record SIGNOFF_CORES=8` of run 129 signed off the same partition, and in run 130
-`make signoff-top checks handoff`, the rest of `make signoff`, with `SIGNOFF_ARGS=--record
-SIGNOFF_CORES=12`, ended with status 0 after 39 minutes:
+Release 1.4 (the commit that records run 134) signs off both levels. It spaces the top's core
+ring wires 5 um apart for the kit's TopMetal2 rule TM2.bR, which release 1.3's ring broke at two
+places that sign-off's DRC does not show, and adds an own check of the kit's wide-line spacing
+rules (runs/024). Its RTL, constraints and partition are release 1.3's. In one folder, in an
+empty environment apart from the tool paths, the partition was built at `2513e84` (run 131) and
+the top at `60cd51a` (run 133), and `make signoff SIGNOFF_ARGS=--record HANDOFF_RUN=134` at
+`536b16c` (run 134) ended with status 0 after 70 minutes:
 
-- `SIGNOFF PASS tex_stripe: 29 passed` (run 129) and `SIGNOFF PASS tex_top: 30 passed` (run
-  130), `record` not applicable in both since the runs recorded their figures.
+- `SIGNOFF PASS tex_stripe: 29 passed` and `SIGNOFF PASS tex_top: 30 passed`, `record` not
+  applicable in both since the run recorded its figures.
 - Every own check passes on the same databases: scan shift of every chain at both levels, the
   four-state simulation, the edge bank test, flat timing of every mode with the clk skew at
-  0.697 ns against 0.7 ns, the top's floorplan check, and the stricter antenna deck with no gate
-  marked at either level.
+  0.697 ns against 0.7 ns, the top's floorplan check, the stricter antenna deck with no gate
+  marked at either level, and the wide-line spacing check with no place at either level.
 - `signoff/pending` is empty.
 
-Between `97d6f1b` and `d2e4663` the partition's sources and flow did not change; its bench list
-in `designs/tex_stripe.json` did, and since the partition's flow depends on that file by date, its
-date was set back in the build folder so that the flow was not run again. The top's repair
-stage mends two gates that the stricter antenna deck marked in the top of run 126, whose
-sign-off passed at both levels (runs/023).
-
-| Target | Limit | Measured (release 1.3) | Run |
+| Target | Limit | Measured (release 1.4) | Run |
 |---|---|---|---|
-| clk period, partition | 7.407 ns | setup +0.004 ns, hold +0.040 ns | sign-off, run 129 |
-| clk period, top | 7.407 ns | setup +0.216 ns, hold +0.057 ns | sign-off, run 130 |
+| clk period, partition | 7.407 ns | setup +0.004 ns, hold +0.040 ns | sign-off, run 134 |
+| clk period, top | 7.407 ns | setup +0.216 ns, hold +0.057 ns | sign-off, run 134 |
 | throughput (`bench_wells_per_kcycle`) | at least 356 | 501 | bench workload, 8 lanes |
 | lanes | 6 to 8 | 8 | runs/001 |
-| partition cells (planned 17,000, ceiling 34,000) | 51,000 at synthesis | 19,248 at synthesis | sign-off, run 129 |
-| power virus, windowed to the busy frames | | partition 47.04 mW, top 254.78 mW | sign-off, runs 129 and 130 |
-| partition static drop | 0.4% | VSS 0.073% (0.88 mV), VDD 0.075% (0.90 mV) | sign-off, run 129; map of run 85 in `runs/tex_stripe_drop_run85.png` |
-| top static drop | 1.2% | VSS 0.851% (10.21 mV), VDD 0.843% (10.11 mV) | sign-off, run 130; map of run 93 in `runs/tex_top_drop_run93.png` |
-| drop summed at 1.25 times the power | 2% | VSS 1.16%, VDD 1.15% | runs 129 and 130 |
-| supply taps | | 28.7 to 42.6 mA each, 212.3 mA a rail | `scripts/tap_currents.py`, run 130 |
-| channels between partitions | 40 um | 38.88 um each | `scripts/check_floorplan_top.tcl`, run 130 |
-| outline | die area at most 8,100,000 um2, aspect 2.8 to 3.2 (top), 1.2 to 1.4 (partition) | 8,074,508 um2 and 3.000; 1,112,993 um2 and 1.298 | sign-off goals, runs 129 and 130 |
-| partition DRC, LVS, antennas | clean | clean | sign-off, run 129 |
-| top DRC, LVS, antennas | clean | clean (the kit's main rules) | sign-off, run 130 |
-| antennas, stricter deck | | no gate over a ratio of 200 at either level | `scripts/strict_antenna.py`, run 130 |
-| coverage, lines and branches | 90% | top 100% and 100%; partition 100% and 99.3% with its own bench, 97.8% and 94.6% with the top's alone (after exclusions) | sign-off, runs 129 and 130 |
-| mutants, each level | 26 of 30, 14 of 20 | top 26 of 30, 18 of 20; partition 28 of 30, 19 of 20 with its own bench, 25 of 30 with the top's alone | sign-off, runs 129 and 130; runs/023 |
-| flat clk skew and insertion delay | 0.7 ns, 5.1 ns | 0.697 ns and 3.462 ns at the slow corner, 0.351 ns and 1.598 ns at the fast | `scripts/flat_timing.sh`, run 130 |
-| flat timing, every mode | met | worst setup +0.004 ns (func and mbist, slow), shift +0.123 ns, worst hold +0.043 ns | `scripts/flat_timing.sh`, run 130 |
-| scan shift, routed netlists | every chain | top 8 chains, 15,625 flip-flops; partition 4 chains, 2,888 | `tests/scan_shift.py`, run 130 |
-| edge bank arbitration | every offset, 4-cycle bound | 352 sums, 48 collisions, bound held | `tests/edge_bank.sh`, CI and run 130 |
+| partition cells (planned 17,000, ceiling 34,000) | 51,000 at synthesis | 19,248 at synthesis | sign-off, run 134 |
+| power virus, windowed to the busy frames | | partition 47.04 mW, top 254.78 mW | sign-off, run 134 |
+| partition static drop | 0.4% | VSS 0.073% (0.88 mV), VDD 0.075% (0.90 mV) | sign-off, run 134; map of run 85 in `runs/tex_stripe_drop_run85.png` |
+| top static drop | 1.2% | VSS 0.886% (10.6 mV), VDD 0.896% (10.7 mV) | sign-off, run 134; map of run 93 in `runs/tex_top_drop_run93.png` |
+| drop summed at 1.25 times the power | 2% | VSS 1.20%, VDD 1.21% | run 134 |
+| supply taps | | 28.9 to 42.3 mA each, 212.3 mA a rail | `scripts/tap_currents.py`, run 134 |
+| channels between partitions | 40 um | 38.88 um each | `scripts/check_floorplan_top.tcl`, run 134 |
+| outline | die area at most 8,100,000 um2, aspect 2.8 to 3.2 (top), 1.2 to 1.4 (partition) | 8,074,508 um2 and 3.000; 1,112,993 um2 and 1.298 | sign-off goals, run 134 |
+| partition DRC, LVS, antennas | clean | clean | sign-off, run 134 |
+| top DRC, LVS, antennas | clean | clean (the kit's main rules) | sign-off, run 134 |
+| wide-line spacing, M1.e, M1.f, Mn.e, Mn.f, TM2.bR | the kit's rules | no place at either level | `scripts/wide_spacing.py`, run 134 |
+| antennas, stricter deck | | no gate over a ratio of 200 at either level | `scripts/strict_antenna.py`, run 134 |
+| coverage, lines and branches | 90% | top 100% and 100%; partition 100% and 99.3% with its own bench, 97.8% and 94.6% with the top's alone (after exclusions) | sign-off, run 134; the top's bench alone, runs/019 |
+| mutants, each level | 26 of 30, 14 of 20 | top 26 of 30, 18 of 20; partition 28 of 30, 19 of 20 with its own bench, 25 of 30 with the top's alone | sign-off, run 134; the top's bench alone, runs/023 |
+| flat clk skew and insertion delay | 0.7 ns, 5.1 ns | 0.697 ns and 3.462 ns at the slow corner, 0.351 ns and 1.598 ns at the fast | `scripts/flat_timing.sh`, run 134 |
+| flat timing, every mode | met | worst setup +0.004 ns (func and mbist, slow), shift +0.123 ns, worst hold +0.043 ns | `scripts/flat_timing.sh`, run 134 |
+| scan shift, routed netlists | every chain | top 8 chains, 15,625 flip-flops; partition 4 chains, 2,888 | `tests/scan_shift.py`, run 134 |
+| edge bank arbitration | every offset, 4-cycle bound | 352 sums, 48 collisions, bound held | `tests/edge_bank.sh`, CI and run 134 |
 
 RTL freeze: the RTL was frozen at commit `7c5f3e7`. Two changes followed: the configuration
 return is registered in the west column, for a sign-off report (commit `1386db7`, run 33's path
@@ -74,14 +67,15 @@ report), and commit `97d6f1b` mends the four defects that release 1.3 names (run
 
 `signoff/pending` is empty. Beyond sign-off:
 
-- Two margins of release 1.3 are only a few picoseconds. The flat clk skew is 0.697 ns against
-  0.7 ns at the slow corner (0.655 ns in release 1.2), from `u_stripe_2`'s coefficient SRAM clock
-  at 2.765 ns to a trace FIFO capture register at 3.462 ns. A partition's SRAM clocks come 0.3
-  to 0.45 ns before its registers, the top's own registers spread over 0.540 ns, and the
-  partitions' clock pins arrive 0.079 ns apart (1.559 to 1.638 ns, `u_stripe_1` last). The
-  partition's setup slack is +0.004 ns (+0.285 ns in release 1.2), on a path of 20 logic levels
-  from `u_lane_control.ring_released[1]` to `u_intake.pair[8]`, and flat timing shows the same
-  path at +0.004 ns. The RTL behind that path did not change; the new placement lengthened it (runs/023).
+- Two margins are only a few picoseconds, in release 1.4 as in release 1.3. The flat clk skew is
+  0.697 ns against 0.7 ns at the slow corner (0.655 ns in release 1.2), from `u_stripe_2`'s
+  coefficient SRAM clock at 2.765 ns to a trace FIFO capture register at 3.462 ns. A partition's
+  SRAM clocks come 0.3 to 0.45 ns before its registers, the top's own registers spread over
+  0.540 ns, and the partitions' clock pins arrive 0.079 ns apart (1.559 to 1.638 ns,
+  `u_stripe_1` last). The partition's setup slack is +0.004 ns (+0.285 ns in release 1.2), on a
+  path of 20 logic levels from `u_lane_control.ring_released[1]` to `u_intake.pair[8]`, and flat
+  timing shows the same path at +0.004 ns. The RTL behind that path did not change; the new
+  placement lengthened it (runs/023).
 - The partition's own flow and repair stage still time the slow corner on nominal wire
   capacitance: the flow's final report read that path at +0.36 ns, where sign-off reads +0.004
   ns. Its timing views, which the top reads, carry the corner capacitance (runs/022).
@@ -91,12 +85,18 @@ report), and commit `97d6f1b` mends the four defects that release 1.3 names (run
   less setup slack at global routing (run 107, runs/021), so the flow keeps them unfenced.
 - The top's DRC runs the kit's main rules only. The extra rules are left out at the top, as at a
   release, since two of their parts ran for almost three hours there without ending (runs/010).
+- Sign-off's DRC cannot show a miss of the kit's wide-line spacing rules (M1.e, M1.f, Mn.e, Mn.f
+  and the recommended TM2.bR): the kit's deck measures each metal against its own wide part with
+  shielding on, so the rules never fire. `scripts/wide_spacing.py` measures them without
+  shielding and stands in for that part of the DRC at both levels, in `make checks`. It finds no
+  place in release 1.4 (run 134); release 1.3's core ring broke TM2.bR at (2460.96, 14.24) and
+  (2460.96, 1626.28) (runs/024).
 - Sign-off's antenna check cannot see a gate whose driver or diode only a higher metal joins.
   The kit's deck with protection counted only from the etched layer down
-  (`scripts/strict_antenna.py`) marks no gate in release 1.3 at either level (run 130), nor in
-  release 1.2, against 4 and 20 in release 1.1 (run 97). East of `u_stripe_3` the core has no
-  rows, so the tied link inputs there keep a tie cell 600 um away and rely on the partition's pin
-  diodes.
+  (`scripts/strict_antenna.py`) marks no gate in release 1.4 at either level (run 134), nor in
+  releases 1.3 and 1.2, against 4 and 20 in release 1.1 (run 97). East of `u_stripe_3` the core
+  has no rows, so the tied link inputs there keep a tie cell 600 um away and rely on the
+  partition's pin diodes.
 - `hresetn` must rise within 3 ns after a rising `hclk` edge (Koyukuk-TEX Interface, section
   Resets); the AHB bridge's response registers take it directly, as AHB-Lite allows, and the
   crossing check passes with it timed against `hclk`.
@@ -109,20 +109,28 @@ report), and commit `97d6f1b` mends the four defects that release 1.3 names (run
   bench then catches 25 of the partition's 30, one short of the bar, and the partition signs off
   with its own bench as an extra bench of its sign-off, which catches 28 (runs/023). Sign-off does
   not count an extra bench at a release, so `signoff run --release` would fail the partition's
-  mutant check; it was not run on release 1.3.
+  mutant check; it was not run on releases 1.3 and 1.4.
 - The partition's configuration request and memory access registers, the bridge's request and
   response fields and the BIST report have no reset, so that a reset cannot change them while the
   other side samples them. Zero-delay simulation cannot show the wrong writes that they prevent:
   the bench checks the ports, and two monitors that `tests/bench.sh` binds into the block check the
   cause, outside sign-off's bench, which may not look inside the block (runs/023).
 - The grid's current density is an estimate and sign-off does not check it (the plan's section
-  IR drop, run 109, on release 1.1's currents). The worst place is a Metal1 cell rail at 41.9% of its limit, against the
+  IR drop, run 134). The worst place is a Metal1 cell rail at 46.6% of its limit, against the
   process specification's limits for 105 C, which gives none for 125 C. The via figures are
   means over each array's cuts.
 - The bench's guarded assertions in the partition can fire on random start values before reset
   has acted; the bench gives every reset an edge at power-up, which another bench must also do.
 
 ## Release
+
+Release 1.4 is the commit that records run 134. Its flow, sources and constraints are those of
+`536b16c`, and it adds the recorded figures, the run record and these notes. In one folder the
+partition was built at `2513e84` (run 131) and the top at `60cd51a` (run 133), and run 134's
+`make signoff` at `536b16c` signed off both levels, ran every own check and wrote the hand-off
+views. The views' `MANIFEST` names `536b16c`, with uncommitted changes (the recorded figures and
+these notes), and run 134. `signoff run --release` was not run on release 1.4; its partition
+would fail the mutant bar there (Open items).
 
 Release 1.3 is commit `2ca8f0e`. Its flow, sources and constraints are those of `d2e4663`; the
 commits after it add the recorded figures, the run records and these notes. In one folder the
@@ -150,6 +158,26 @@ levels, passes every own check and writes the hand-off views (run 95, runs/018),
 Release 1.0 is commit `eb33791`, signed off at both levels (runs 43, 58 and 60) and rebuilt from a
 clean checkout (run 63, runs/014). Two of the block's own checks miss in it, the flat clk skew
 (0.929 ns) and flat shift-mode timing from `rst_n` (-0.948 ns).
+
+## Changes since release 1.3
+
+- The top's core ring is 10.5 um wires 5 um apart, 3 um off the core, in place of 12 um wires
+  2 um apart, so that its TopMetal2 sides meet TM2.bR (`flow/top/pdn.tcl`, runs/024). The supply
+  taps of `signoff/tex_top.toml` lie on the middle of the new wires, and the channel straps take
+  their TopVia2 arrays from a core strap's crossing (`flow/top/channel_straps.tcl`).
+- `scripts/wide_spacing.py` checks the kit's wide-line spacing rules without shielding on both
+  levels' GDS in `make checks`, and `tests/wide_spacing.sh` tests it on drawn line pairs in the
+  landing checks.
+- The plan's current density figures come from run 134.
+
+| Figure | Release 1.3 (runs 129 and 130) | Release 1.4 (run 134) |
+|---|---|---|
+| TM2.bR places at the top | 2 | 0 |
+| top static drop, VSS and VDD | 0.851% and 0.843% | 0.886% and 0.896% |
+| drop summed at 1.25 times the power, VSS and VDD | 1.16% and 1.15% | 1.20% and 1.21% |
+| worst supply tap current | 42.6 mA | 42.3 mA |
+| top sign-off setup and hold | +0.216 and +0.057 ns | +0.216 and +0.057 ns |
+| partition setup and hold | +0.004 and +0.040 ns | +0.004 and +0.040 ns |
 
 ## Changes since release 1.2
 
@@ -296,15 +324,15 @@ The test command is `make ci` (what `.ci/run` calls). It runs, partly side by si
   orientation, routing layers, scan flops);
 - `signoff run --early` on the placed partition and on the top's synthesized netlist.
 
-From a clean clone on 15 cores, beside a layout run, it took 7.5 minutes on commit `01a2c0a`
-and printed `ci: 11 passed, 0 failed`. A bench run can take several tests, as `+test=a,b`, since
+From a clean clone on 15 cores, beside a layout run, it took 8 minutes on commit `536b16c`
+and printed `ci: 12 passed, 0 failed`. A bench run can take several tests, as `+test=a,b`, since
 sign-off's bench allows twelve runs.
 
 `make signoff` builds every level from the sources to GDS and runs `signoff` whole on the
 partition and then on the top, the own checks (`make checks`: the scan shift simulation of every
 chain at both levels, the four-state simulation, the edge bank test, flat timing and the clock
-tree across the hierarchy, the top's floorplan check and the stricter antenna deck on both
-levels' GDS) and the hand-off views of the block
+tree across the hierarchy, the top's floorplan check, and the stricter antenna deck and the
+wide-line spacing check on both levels' GDS) and the hand-off views of the block
 (`make handoff`: GDS, LEF, Liberty at three corners, netlist, SPEF and one SDC for each mode,
 with the partition's views, in `build/handoff/`, listed in its `MANIFEST` with the commit,
 the run given as `HANDOFF_RUN` and each file's SHA-256; the integration notes are
@@ -317,6 +345,10 @@ when the final DEF, or at the top the partition's views, have changed, so that n
 earlier step's products. The drop maps
 in `runs/` are drawn by `scripts/drop_map.py` from a sign-off folder, and
 `scripts/tap_currents.py` gives each supply tap's current from one.
+`scripts/wide_spacing.py GDS TOPCELL` measures the kit's wide-line spacing rules without
+shielding and fails on any place it finds (Koyukuk-TEX Verification, section Wide-line spacing
+check). This own check stands in for the part of the DRC that sign-off's run of the kit's deck
+cannot show.
 `scripts/strict_antenna.py GDS TOPCELL` runs the kit's antenna deck with protection counted only
 from the etched layer down. This own check stands in for the part of the antenna rule that
 sign-off does not see: sign-off's antenna check runs the kit's deck, which counts a driver or a
