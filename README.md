@@ -18,12 +18,12 @@ partition is `runs/tex_stripe_routed_run123.png`.
 
 ## Status
 
-Release 1.4 (the commit that records run 134) signs off both levels. It spaces the top's core
-ring wires 5 um apart for the kit's TopMetal2 rule TM2.bR, which release 1.3's ring broke at two
-places that sign-off's DRC does not show, and adds an own check of the kit's wide-line spacing
-rules (runs/024). Its RTL, constraints and partition are release 1.3's. In one folder, in an
-empty environment apart from the tool paths, the partition was built at `2513e84` (run 131) and
-the top at `60cd51a` (run 133), and `make signoff SIGNOFF_ARGS=--record HANDOFF_RUN=134` at
+Release 1.4 (commit `133afd8`) signs off both levels. It spaces the top's core ring wires 5 um
+apart for the kit's TopMetal2 rule TM2.bR, which release 1.3's ring broke at two places that
+sign-off's DRC does not show, and adds an own check of the kit's wide-line spacing rules
+(runs/024). Its RTL, constraints and partition are release 1.3's. In one folder, in an empty
+environment apart from the tool paths, the partition was built at `2513e84` (run 131) and the
+top at `60cd51a` (run 133), and `make signoff SIGNOFF_ARGS=--record HANDOFF_RUN=134` at
 `536b16c` (run 134) ended with status 0 after 70 minutes:
 
 - `SIGNOFF PASS tex_stripe: 29 passed` and `SIGNOFF PASS tex_top: 30 passed`, `record` not
@@ -124,13 +124,13 @@ report), and commit `97d6f1b` mends the four defects that release 1.3 names (run
 
 ## Release
 
-Release 1.4 is the commit that records run 134. Its flow, sources and constraints are those of
-`536b16c`, and it adds the recorded figures, the run record and these notes. In one folder the
-partition was built at `2513e84` (run 131) and the top at `60cd51a` (run 133), and run 134's
-`make signoff` at `536b16c` signed off both levels, ran every own check and wrote the hand-off
-views. The views' `MANIFEST` names `536b16c`, with uncommitted changes (the recorded figures and
-these notes), and run 134. `signoff run --release` was not run on release 1.4; its partition
-would fail the mutant bar there (Open items).
+Release 1.4 is commit `133afd8`. Its flow, sources and constraints are those of `536b16c`, and
+it adds the recorded figures, the run record and these notes. In one folder the partition was
+built at `2513e84` (run 131) and the top at `60cd51a` (run 133), and run 134's `make signoff` at
+`536b16c` signed off both levels, ran every own check and wrote the hand-off views. The views'
+`MANIFEST` names `536b16c`, with uncommitted changes (the recorded figures and these notes), and
+run 134. `signoff run --release` was not run on release 1.4; its partition would fail the mutant
+bar there (Open items).
 
 Release 1.3 is commit `2ca8f0e`. Its flow, sources and constraints are those of `d2e4663`; the
 commits after it add the recorded figures, the run records and these notes. In one folder the
@@ -324,8 +324,8 @@ The test command is `make ci` (what `.ci/run` calls). It runs, partly side by si
   orientation, routing layers, scan flops);
 - `signoff run --early` on the placed partition and on the top's synthesized netlist.
 
-From a clean clone on 15 cores, beside a layout run, it took 8 minutes on commit `536b16c`
-and printed `ci: 12 passed, 0 failed`. A bench run can take several tests, as `+test=a,b`, since
+From a clean clone on 15 cores it took 10 minutes on commit `133afd8` and printed `ci: 12
+passed, 0 failed`. A bench run can take several tests, as `+test=a,b`, since
 sign-off's bench allows twelve runs.
 
 `make signoff` builds every level from the sources to GDS and runs `signoff` whole on the
