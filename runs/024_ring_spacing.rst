@@ -117,3 +117,8 @@ Not done or not known
   Integration, section Supply); the block cannot check that.
 * The global route of run 133 ended with an overflow of 2, one on Metal3 and one on Metal5, and
   the detailed route with 0 violations. Release 1.3's record gives no overflow to compare.
+* The grid step warns 175 times (PDN-0110) that it placed no TopVia2 where the TopMetal2 ``VSS``
+  strap at y = 282.24 to 298.24 um overlaps the partitions' TopMetal1 pins by 0.25 um. A session
+  of the grid generator with release 1.3's ring gave the same 175 warnings, so they are not new;
+  the strap reaches those pins through the straps above it, and the drop figures include that.
+* The check's drawn cases hold line pairs only; a notch inside one shape was not drawn.
