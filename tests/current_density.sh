@@ -10,6 +10,7 @@ miss() {
   echo "current density FAIL: $*"
   failed=$((failed + 1))
 }
+. tests/refused.sh
 
 command -v python3 > /dev/null || { echo "current density FAIL: missing tool python3"; exit 1; }
 for file in "$script" "$cases/shapes.csv"; do
@@ -44,16 +45,7 @@ for pair in \
   "truncated:line 11 has 3 fields" \
   "missing:missing"; do
   name=${pair%%:*}
-  reason=${pair#*:}
-  output=$(python3 "$script" "$cases/$name" --shapes "$cases/shapes.csv" --nets VDD 2>&1)
-  code=$?
-  if [ $code -eq 0 ]; then
-    miss "$name: accepted"
-  elif ! echo "$output" | grep -qF "$reason"; then
-    miss "$name: exit $code without '$reason': $output"
-  else
-    passed=$((passed + 1))
-  fi
+  refused "$name" "${pair#*:}" python3 "$script" "$cases/$name" --shapes "$cases/shapes.csv" --nets VDD
 done
 
 echo "current density: $passed passed, $failed failed"

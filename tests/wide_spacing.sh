@@ -9,6 +9,7 @@ miss() {
   echo "wide spacing FAIL: $*"
   failed=$((failed + 1))
 }
+. tests/refused.sh
 
 for tool in python3 klayout "${PYTHON_EXE:-}"; do
   command -v "$tool" > /dev/null || { echo "wide spacing FAIL: missing tool '$tool' (PYTHON_EXE must name a Python with klayout)"; exit 1; }
@@ -48,22 +49,9 @@ else
 fi
 
 # inputs that must be refused, each with the reason the script must give
-for pair in \
-  "$folder/none.gds wide_spacing:no GDS" \
-  "$folder/bare.gds wide_spacing:no Metal1" \
-  "$folder/close.gds wide_spacing --rules M6.e:unknown rule M6.e"; do
-  arguments=${pair%%:*}
-  reason=${pair#*:}
-  output=$(python3 "$script" $arguments 2>&1)
-  code=$?
-  if [ $code -eq 0 ]; then
-    miss "$arguments: accepted"
-  elif ! echo "$output" | grep -qF "$reason"; then
-    miss "$arguments: exit $code without '$reason': $output"
-  else
-    passed=$((passed + 1))
-  fi
-done
+refused none.gds "no GDS" python3 "$script" "$folder/none.gds" wide_spacing
+refused bare.gds "no Metal1" python3 "$script" "$folder/bare.gds" wide_spacing
+refused "--rules M6.e" "unknown rule M6.e" python3 "$script" "$folder/close.gds" wide_spacing --rules M6.e
 
 echo "wide spacing: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
