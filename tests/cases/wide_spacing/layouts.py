@@ -14,10 +14,14 @@ def pair(top, layout, layer, width, length, gap, y):
     shapes.insert(db.DBox(0, y + width + gap, length, y + 2 * width + gap))
 
 
-def write(path, close):
+def new_layout():
     layout = db.Layout()
     layout.dbu = 0.001
-    top = layout.create_cell("wide_spacing")
+    return layout, layout.create_cell("wide_spacing")
+
+
+def write(path, close):
+    layout, top = new_layout()
     # line pairs over each rule's width and run, at a gap under each rule's space or at it
     pair(top, layout, METAL1, 0.4, 2.0, 0.2 if close else 0.22, 0.0)
     pair(top, layout, METAL3, 0.5, 2.0, 0.22 if close else 0.24, 0.0)
@@ -27,9 +31,7 @@ def write(path, close):
 
 
 def write_bare(path):
-    layout = db.Layout()
-    layout.dbu = 0.001
-    top = layout.create_cell("wide_spacing")
+    layout, top = new_layout()
     top.shapes(layout.layer(*TOPMETAL2)).insert(db.DBox(0, 0, 100, 12))
     layout.write(path)
 
